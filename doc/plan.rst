@@ -1,0 +1,558 @@
+..
+   ===========================================================================
+   plan.rst : UGLICH-DPOA specification
+   ===========================================================================
+
+==========================================
+UGLICH-DPOA DisplayPort OUT tunnel adapter
+==========================================
+
+1 Design
+========
+
+UGLICH-DPOA is the DisplayPort OUT tunnel adapter of a USB4 v2 dock router.
+It receives DisplayPort tunnel packets from the router's transport layer on
+one 128-bit credit-based link and drives four DisplayPort outputs of four
+lanes each toward PHY adapters outside the block. It is built in ASAP7 for a
+core clock of 1.125 GHz (888.9 ps).
+
+The design has two levels. The top level, ``dpoa_top``, holds the link
+ingress, the HopID lookup, credit return, the APB registers and the
+clock-domain crossings in a north-south spine. The partition,
+``dpoa_adapter``, is hardened once and placed four times. Each partition
+buffers up to four MST streams, builds 64-slot multi-stream transport packets
+(MTPs), applies 128b/132b framing and scrambling, and adds RS(198,194) parity
+on four lanes.
+
+The units, their level and planned size are listed in the following table.
+
+=================  =========  ===================================================  ======
+Unit               Level      Function                                             Cells
+=================  =========  ===================================================  ======
+link_ingress       top        link input register, header decode, HopID lookup     1,500
+spine_station      top        steer register at the spine centre, one per adapter  1,500
+credit_return      top        router credit model, returns, withdrawals, clear     1,200
+apb_regs           top        APB slave, register file, applied copies (pclk)      4,800
+cfg_cdc            top        command crossing, apply check, cfg and sts buses     2,200
+reset and test     top        reset synchronizers and pipelines, scan ports          500
+adapter_ingress    partition  input register, write control, bypass, credits       1,500
+adapter_config     partition  shadow, pending and active slot tables, status mux   1,000
+stream_buffer      partition  two 128x64 1R1W macros, pointers, occupancy (x4)     1,200
+fill_control       partition  data or fill choice, rate check, counters (x4)         300
+slot_mapper        partition  slot table, MTP header, slot word select             3,000
+lane_encoder       partition  scrambler, gearbox, RS(198,194), cadence (x4)        3,500
+=================  =========  ===================================================  ======
+
+The sizing parameter is ``STREAMS`` in ``dpoa_pkg`` (2 to 4). It sets the
+number of stream buffers, fill loops, path entries and macros. It is never a
+module parameter of ``dpoa_adapter``, because the hardened partition is
+instantiated without overrides.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The clocks are listed in the following table.
+
+======  ======  ================  ===========  ====================================
+Clock   Port    Function mode     Shift mode   Relation
+======  ======  ================  ===========  ====================================
+clk     clk     888.9 ps          10 ns        core clock of the link and lanes
+pclk    pclk    10 ns             10 ns        asynchronous to clk in function mode
+======  ======  ================  ===========  ====================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` is held at 1 and ``test_mode`` at 1. In ``func`` both are held at 0.
+All flops are rising-edge.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
+asynchronous and active low. Each enters its domain through ``reset_sync``
+(asynchronous assertion, release after two edges). No ASAP7 scan flop has an
+asynchronous reset, so every other flop has a synchronous reset or none.
+
+The output of ``reset_sync`` can change at any time during assertion, so it
+is passed through two further plain flops before it reaches any synchronous
+reset. The core reset pipeline is therefore::
+
+   rst_n -> reset_sync -> sync1 -> sync2 -> logic reset -> spine reset 1 -> spine reset 2 -> partition rst_n
+
+``lnk_rx_ready`` is driven by a flop whose reset is the OR of every stage from
+``sync2`` to one stage beyond the last partition stage. It therefore falls at
+least one edge before any logic behind the link enters reset and rises at
+least one edge after the last of that logic leaves it. ``apb_pready`` is built
+the same way from the pclk reset pipeline. No port accepts a transfer at an
+edge where the logic behind it is in reset.
+
+A core reset alone has the following effect:
+
+* the datapath, stream buffers, credit counters, path table and partition
+  configuration return to their reset values;
+* ``lnk_rx_ready`` and every ``phyN_valid`` fall;
+* ``lnk_crd_clear`` is asserted from the start of the reset until the first
+  credit return after it (Section 3.3);
+* the APB registers and applied copies are kept. The pclk side sees the reset
+  through its own ``reset_sync`` of ``rst_n``, which catches a pulse of any
+  width, aborts the command in flight, and re-sends the applied copy of every
+  adapter once the core is out of reset (Section 5.4).
+
+An APB reset alone returns the APB registers and applied copies to their
+defaults. It does not touch the clk domain, so the active configuration and
+traffic continue unchanged until the next apply. A command that the clk side
+has already taken completes there, and its result is discarded. One that it
+has not taken is never started.
+
+2.3 Scan
+--------
+
+Scan is full. Flops are swapped to SDFH cells and stitched by location after
+placement. Each partition has 4 chains on ``clk``. The top has 2 chains on
+``clk`` and 1 on ``pclk``, so the top has 19 scan inputs and outputs. Top
+scan port ``4*N+k`` connects chain ``k`` of ``u_adapterN``; ports 16 and 17 are
+the top's clk chains and port 18 its pclk chain. No chain mixes clocks or ends
+on a synchronizer's first stage. ``test_mode`` makes every ``reset_sync``
+transparent, so the tester controls each reset from its port. Clock gates take
+``scan_en`` on their test enable.
+
+3 Router link and credits
+=========================
+
+3.1 Link transfers
+------------------
+
+A transfer happens at every rising edge of ``clk`` where ``lnk_rx_valid`` and
+``lnk_rx_ready`` are both high. Every transfer carries one 128-bit payload word.
+A packet is one or more words of one MST stream. Its first word has
+``lnk_rx_sop`` high and carries the tunnel header on ``lnk_rx_hdr``; its last
+word has ``lnk_rx_eop`` high. A one-word packet has both. Words of one packet
+are contiguous on the link, although the router may leave idle cycles between
+them.
+
+The header fields are listed in the following table. ``lnk_rx_hdr`` is read
+only with ``lnk_rx_sop``.
+
+=========  ========  =====================================================
+Bits       Field     Use
+=========  ========  =====================================================
+[10:0]     hopid     path lookup
+[15:11]    --        reserved, ignored
+[23:16]    length    words in the packet; carried for the router, not checked
+[31:24]    --        reserved, ignored
+=========  ========  =====================================================
+
+``lnk_rx_ready`` is high whenever the top is out of reset. The top never
+applies back-pressure, because credits bound every buffer.
+
+3.2 Steering and drops
+----------------------
+
+A path is one stream of one adapter, numbered ``p = STREAMS * adapter +
+stream``. Each path has an 11-bit HopID and an enable in the path table. At a
+start-of-packet word the HopID is compared with every path. The packet is
+steered to the path that is enabled and matches. If no enabled path matches,
+the packet is dropped. The following words of the packet take the decision of
+its first word.
+
+A word is dropped, counted in ``DROP_COUNT`` and not steered when:
+
+* its packet matched no enabled path (sticky ``unknown_hopid``);
+* its path was disabled after the packet started;
+* its path had no credit left in the top's credit model (sticky
+  ``credit_overrun``), which only a router that breaks the credit contract
+  causes;
+* it has no start of packet and no packet is open (sticky ``framing``).
+
+A start of packet while a packet is open closes the open one and sets sticky
+``framing``. A withdrawal of a path's credits (Section 3.3) closes an open
+packet of that path.
+
+3.3 Credits
+-----------
+
+The router holds credits for each path and spends one for every word it sends
+on that path, dropped words included. The top keeps two counters for each path:
+
+* ``credits``, the router's credits as the top models them (0 to 128);
+* ``held``, words accepted for the path and not yet freed by its partition
+  (in the spine, the partition input register or the buffer, 0 to 128).
+
+A word steered to a path moves one count from ``credits`` to ``held``. A word
+freed by the partition (a ``crd_free`` pulse) decrements ``held``. While a path
+is enabled the top returns credits until ``credits + held`` is 128, so the
+router and the buffer together never hold more than the buffer's 128 words.
+Enabling a path therefore tops the router up to 128 less its credits and the
+words still held, and a disable and re-enable never over-grants.
+
+The credit port carries one message per cycle, registered at the top. The
+router acts on it at the rising edge where ``lnk_crd_valid`` or
+``lnk_crd_clear`` is high, and the top updates its model at that same edge.
+
+=================  ===============  ==============  ===========================================
+lnk_crd_valid      lnk_crd_clear    lnk_crd_count   Meaning
+=================  ===============  ==============  ===========================================
+0                  0                0               idle
+1                  0                1 to 15         return ``count`` credits of ``hopid``
+1                  1                0               withdraw every credit of ``hopid``
+0                  1                0               clear every credit of every HopID
+=================  ===============  ==============  ===========================================
+
+The returns are chosen by a round robin over the paths, one path a cycle, each
+with up to 15 credits. Withdrawals come before returns.
+
+The router's credit contract, which the integration notes repeat:
+
+* it sends a word of a path only while it holds a credit for that path;
+* it starts a packet only when it holds credits for the whole packet;
+* a withdrawal or a clear removes the credits at the edge where it is sampled.
+  The router then discards the unsent remainder of any packet that lost its
+  credits, so its next word on the link carries ``sop``;
+* it holds no credits while ``lnk_crd_clear`` is high.
+
+When a path is disabled, its credits are withdrawn and its ``credits``
+counter is set to zero. Words for it that the router sent before the
+withdrawal are dropped. The buffered words of a disabled path still leave in
+its slots, and their ``crd_free`` pulses decrement ``held`` without a return.
+A HopID therefore leaves the router as soon as its path is disabled, and it
+may be given to another path by the next apply.
+
+After a core reset the top cannot know what the router holds, so
+``lnk_crd_clear`` is high (with ``lnk_crd_valid`` low) from the start of the
+reset until the first return after it.
+
+4 Partition datapath
+====================
+
+4.1 Partition input and stream buffers
+--------------------------------------
+
+The spine delivers at most one word a cycle on ``in_valid``, ``in_stream`` and
+``in_data``. The partition registers them at its pins (the partition input
+register). Each stream has a first-in first-out buffer of 128 words, built from
+two 128x64 1R1W macros side by side. A word written at one edge can be read at
+the next.
+
+A word leaves its stream at a slot take (Section 4.3) by one of three routes,
+in this order of preference:
+
+#. from the macros, if the buffer holds words and its oldest word was written
+   before the last edge;
+#. from the late bypass register, if the oldest word was written at the last
+   edge. This register keeps a copy of the word written at the last edge;
+#. straight from the partition input register, if the buffer is empty and
+   that register holds a word of the stream (the empty-buffer bypass). The
+   word is then not written.
+
+Every word that leaves a stream produces one pulse on ``crd_free[stream]``, one
+cycle later. A word that arrives at a full buffer is dropped and sets the
+stream's sticky ``overflow``. It also produces a ``crd_free`` pulse, so the
+top's count stays right. Only a router that breaks the credit contract can
+cause this, and the top drops such words first.
+
+4.2 Slot table and MTP
+----------------------
+
+An MTP is 64 slots. One slot is one 128-bit word, split into four 32-bit
+shares, share ``L`` (bits ``32L+31:32L``) to lane ``L``. Slot 0 carries the MTP
+header. Slots 1 to 63 belong to streams by the slot table: stream ``s`` owns
+slots ``start[s]`` to ``start[s] + count[s] - 1`` when ``count[s]`` is not zero.
+
+In each slot that a stream owns, the slot mapper sends the stream's oldest word
+if one can leave (Section 4.1), and a fill word otherwise. Slots that no stream
+owns carry fill. A fill word is 128 zero bits before scrambling. A word is
+never held back from a slot that it could fill.
+
+The MTP header word is laid out as follows.
+
+==========  ================================================================
+Bits        Content
+==========  ================================================================
+[15:0]      MTP sequence number, 0 for the first MTP after reset, wrapping
+[19:16]     stream present mask, bit ``s`` set when ``count[s]`` is not zero
+[31:20]     zero
+[47:32]     stream 0: ``start`` in [37:32], ``count`` in [45:40], others zero
+[63:48]     stream 1, laid out as stream 0
+[79:64]     stream 2
+[95:80]     stream 3
+[127:96]    32'h4D54_5048
+==========  ================================================================
+
+Fields of streams at or above ``STREAMS`` read zero.
+
+The partition holds three copies of the slot table: the shadow, written on
+the ``cfg_`` bus; the pending copy, loaded from the shadow by ``cfg_apply``;
+and the active copy, which the slot mapper uses. At the take of slot 63 a
+pending copy becomes active, so the next MTP, header included, uses it. The
+status bit ``pending`` is high from ``cfg_apply`` until that take.
+
+4.3 Lane timing and slot takes
+------------------------------
+
+The four lanes of an adapter run in lockstep from one controller. Its state is
+the cadence count ``c`` (0 to 8), the FEC position ``f`` (0 to 197), the
+gearbox fill ``occ`` (0 to 55 bits), the slot number ``slot`` (0 to 63) and
+the MTP sequence number. Each lane has its own gearbox register ``G`` (56
+bits), scrambler and RS encoders. After reset ``c`` = 8, and ``f``, ``occ``,
+``slot`` and ``G`` are zero.
+
+At every edge the controller does the following, in this order:
+
+#. A cycle is valid when ``c`` is not 8. A valid cycle with ``f`` below 194 is
+   a data cycle: the output register takes ``G[19:0]`` of each lane, ``G``
+   shifts right by 20 bits and ``occ`` falls by 20. A valid cycle with ``f``
+   from 194 to 197 is a parity cycle (Section 4.6). ``f`` advances on every
+   valid cycle and wraps after 197.
+#. If ``occ`` after that step is below 20, a slot is taken. Its word's shares,
+   scrambled, are placed into each lane's ``G`` starting at bit ``occ``. When
+   the slot opens a block (``slot`` is a multiple of 4), the 4-bit sync header
+   goes first, at bit ``occ``, and the share follows it. ``occ`` grows by 36 or
+   32 and ``slot`` advances, wrapping after 63.
+#. ``c`` advances and wraps after 8.
+
+``phyN_valid[L]`` is high in a cycle whose output register was loaded at a
+valid edge, so it is high in 8 of every 9 cycles. In other cycles the
+symbols are zero.
+
+4.4 128b/132b framing and sync header
+-------------------------------------
+
+A lane block is 132 bits: a 4-bit sync header and the lane's shares of four
+consecutive slots. The sync header is ``4'hA`` for the block that holds
+slot 0 and ``4'h5`` for every other block. It is set by the block's position
+in the MTP, so a block starts before its last slot is read. Bits are sent
+least significant first in every field.
+
+4.5 Scrambler
+-------------
+
+Each lane has a 23-bit additive scrambler with the polynomial
+``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1``. Its state ``s[22:0]`` steps as::
+
+   key = s[22]
+   s   = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}
+
+and bit ``i`` of a 32-bit share is XORed with ``key`` of step ``i``. The
+scrambler steps 32 times for every share and never for a sync header. At the
+take of slot 0 the state is loaded with the lane's seed before the share is
+scrambled. The seeds are 23'h7FFFFF, 23'h5A5A5A, 23'h3C3C3C and 23'h0F0F0F for
+lanes 0 to 3. After reset the state is the seed.
+
+4.6 RS(198,194) parity
+----------------------
+
+The code is over GF(2^10) with the field polynomial ``x^10 + x^3 + 1`` and
+``alpha = x``. The generator is ``(x - alpha^0)(x - alpha^1)(x - alpha^2)(x -
+alpha^3)`` = ``x^4 + 0x00F x^3 + 0x036 x^2 + 0x078 x + 0x040``. Symbol bit 0
+is the coefficient of ``x^0``.
+
+In a data cycle the symbol in ``G[9:0]`` goes to interleave A and the symbol in
+``G[19:10]`` to interleave B. Each interleave has parity registers ``p0`` to
+``p3``. For each data symbol ``d``::
+
+   fb = d ^ p3
+   p3 = p2 ^ g3*fb
+   p2 = p1 ^ g2*fb
+   p1 = p0 ^ g1*fb
+   p0 = g0*fb
+
+After 194 data cycles the four parity cycles send ``p3`` of A in bits [9:0] and
+``p3`` of B in bits [19:10], and shift each interleave (``p3 = p2``, ``p2 =
+p1``, ``p1 = p0``, ``p0 = 0``). The parity is then zero for the next codeword.
+Each codeword is ``d_0 x^197 + ... + d_193 x^4 + p3 x^3 + p2 x^2 + p1 x + p0``
+and is divisible by the generator.
+
+4.7 Fill loop and rate check
+----------------------------
+
+The slot choice of Section 4.2 is the fill loop. It compares the buffer with
+the level that the stream's allocation predicts. A stream that receives no
+more than its slots carry keeps its buffer below ``level``, a field of its slot
+word that software sets from the stream's burst size. At every take of slot 0
+each stream's occupancy is compared with its ``level``, and a stream above it
+sets its sticky ``rate_high``. The stream also counts data words and fill words
+sent in its own slots.
+
+5 Configuration and status
+==========================
+
+5.1 Registers and apply
+-----------------------
+
+Software writes an adapter's path and slot registers in the pclk domain and
+then sets the adapter's ``CONTROL.apply``. The write completes at once and
+starts a command. The register map is in the interface document.
+
+5.2 Command crossing
+--------------------
+
+Commands cross from pclk to clk by a four-phase request and acknowledge. The
+pclk side loads a command register (kind, adapter, path and slot words) and
+raises the request. The command register is held stable while the request is
+high and has no reset. The clk side synchronizes the request, acts only on its
+rising edge, executes the command, loads a result register (pass or reject,
+reason, read data) and raises the acknowledge. The pclk side synchronizes the
+acknowledge, takes the result and drops the request, and the clk side drops
+the acknowledge when it sees the request low. A new command waits for the
+acknowledge to fall.
+
+The commands are listed in the following table.
+
+============  =====================================================================
+Command       Action in the clk domain
+============  =====================================================================
+apply         check the adapter's candidate (Section 5.3); if it passes, load the
+              path table entries, queue the withdrawals, write the slot words to
+              the partition, pulse ``cfg_apply`` and wait until the partition's
+              ``pending`` is low
+clear         write ``STATUS_CLEAR`` of the adapter's partition
+clear top     clear the top's clk-domain stickies
+read          read one status word of a partition or of the top
+============  =====================================================================
+
+The clk side executes one command at a time. An apply completes only after
+its partition has adopted the table, so a second apply can never overwrite the
+shadow before the first is active.
+
+5.3 Apply check
+---------------
+
+The check runs in the clk domain against the active path table, so it sees
+what is really active, also after an APB reset. An apply is rejected, and
+nothing changes, when any of these holds:
+
+#. two enabled paths of the candidate have the same HopID, or an enabled path
+   of the candidate has the HopID of an enabled path of another adapter;
+#. a path that is enabled in the active table and stays enabled changes its
+   HopID (disable it first);
+#. a stream with a non-zero ``count`` has ``start`` of 0 or ``start + count``
+   above 64;
+#. two streams with non-zero ``count`` have overlapping slot ranges;
+#. a stream at or above ``STREAMS`` is enabled or has a non-zero ``count``.
+
+A rejected apply sets the adapter's sticky ``apply_error`` with the number of
+the first failing rule. A passing apply stores the candidate as the applied
+copy in the pclk domain.
+
+5.4 Re-send after a core reset
+------------------------------
+
+The pclk side holds its own ``reset_sync`` of ``rst_n``. While it shows the core
+in reset, the command in flight is abandoned, a waiting status read completes
+with ``PSLVERR`` high, and no command starts. When it shows the core out of
+reset, the pclk side re-sends the applied copy of adapters 0 to 3 as four apply
+commands, ahead of any new command. These passed together before, so they
+pass again.
+
+5.5 Status
+----------
+
+Each partition answers reads on its ``sts_`` bus two cycles after the address
+(one register at each pin). A status read command drives the address, waits,
+and returns the word. The pclk side holds ``PREADY`` low until then, so an
+APB read returns the value at the moment the clk side read it.
+
+6 Latency and throughput
+========================
+
+6.1 Pipeline
+------------
+
+Latency counts from the edge that accepts a payload word on the link to the
+edge that loads the last lane symbol that carries any of its bits into the
+output register, with empty buffers and the word's slot next. The pipeline of
+that case is given in the following table.
+
+====  ==============================================================  =========
+Edge  Stage                                                           Level
+====  ==============================================================  =========
+0     link input register at the north pins                           top
+1     lookup and steer register at the spine centre                   top
+2     partition input register                                        partition
+3     slot take into the gearbox register, through the bypass         partition
+4     lane output register, data or parity                            partition
+====  ==============================================================  =========
+
+6.2 Worst case
+--------------
+
+The share of a slot lies at bits ``occ`` to ``occ + 35`` of ``G`` with
+``occ`` at most 19, so its last bit leaves in the third data cycle after the
+take. The take can come one cycle after the word reaches the partition input
+register, since takes come at least every second data cycle, and the late
+bypass serves that case. A parity burst adds 4 cycles and can fall once in the
+window, and the window holds at most 2 cadence gaps. The worst case is therefore
+3 + 1 + 3 + 4 + 2 = 13 edges, against the limit of 15. The testbench sweeps the arrival phase against the MTP, parity
+and cadence and reports the worst case it sees.
+
+6.3 Throughput
+--------------
+
+The link carries one word per cycle, 144 Gb/s. Each adapter sends 20 bits per
+lane in 8 of 9 cycles, of which 194 of 198 are data and 128 of 132 bits
+payload, so an MTP lasts about 121.2 cycles and an adapter drains up to 0.52
+words per cycle when all 63 slots are allocated. Four adapters with at least
+32 allocated slots each therefore absorb the full link rate.
+
+7 Implementation
+================
+
+7.1 Memories and wrappers
+-------------------------
+
+The memory is ``fakeregfile_128x64`` (128 words of 64 bits, one read and one
+write port, pins on its west edge on M4). Every instance sits behind
+``sram_1r1w_128x64``, whose write mask is all ones. The kit ships no usable
+model, so the project's behavioural model is used in simulation. The macro has
+a single typical timing view, so figures that depend on it are estimates and
+carry a 10% derate. Clock gates (``clock_gate`` on ICGx1), synchronizers
+(``sync_2ff``) and reset synchronizers (``reset_sync``) are the other wrappers.
+
+7.2 Floorplan
+-------------
+
+The die is a rectangle about twice as wide as tall, with a north-south spine
+of 11.664 um that holds the top logic. The west partitions are placed R0 and
+the east ones MY, so one abstract and one pin assignment serve all four.
+Channels between partitions are at most 12 um. Partition width and height,
+instance origins and the north-south pitch lie on 0.432 um in x and 2.16 um in
+y. The derivation of the outline from the first synthesis is in Section 7.5.
+
+Inside a partition, data flows from the inner edge (east in R0) to the outer
+edge. The eight macros stand in one row flush with the north core edge, paired
+face to face (MY then R0) so that each stream's pair shares one pin channel,
+and start at least 10 um from the inner edge. The RS encoders and lane output
+registers stand against the outer edge next to the lane pins.
+
+7.3 Clock plan
+--------------
+
+The neighbouring router core and PHY adapter are balanced to 595 ps of
+insertion at the slow corner. Every flop and macro clock pin of the block is
+held within 595 ps and within 100 ps of each other across both levels. The
+partition's own tree is planned at 280 ps (255 to 305 ps), the top trunk
+reaches the four partition clock pins at 180 ps matched within 10 ps, and the
+top's own flops are balanced to 460 ps (420 to 500 ps).
+
+Port budgets count from the mean clock arrival at the port registers, while
+the neighbours' flops see 595 ps. The constraints therefore add the
+difference between 595 ps (scaled to the corner) and the mean arrival to every
+input's maximum delay and subtract it from every output's minimum delay, so
+that output hold is fixed against the neighbours' real clock.
+
+7.4 Budgets
+-----------
+
+A stage launched by a scan flop has about 678 ps of logic and wire at the
+slow corner, and one launched by the macro about 559 ps. The boundary between
+the levels is registered on both sides, and each side owns about 369 ps of
+it: (862 - 80 - 44) / 2, after uncertainty, clock spread and the derate on the
+unshared clock path. Partition port budgets are set from the worst of the four
+instances.
+
+The static IR drop of 2.5% per rail is shared as 0.5% inside a partition and
+2.0% in the top grid, with 2 mW per macro. The top grid is fed from an assumed
+bump array on M9 at a 40 um pitch per rail. SLVT cells stay at or below 35% of
+the cells at each level.
