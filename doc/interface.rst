@@ -157,12 +157,12 @@ with ``PSLVERR`` high and zero data.
 A write on the ``cfg_`` bus (``cfg_valid`` high) stores ``cfg_data`` at
 ``cfg_addr``. The addresses are listed in the following table.
 
-=======  ==============  ===============================================================
-Address  Name            Fields
-=======  ==============  ===============================================================
-0x00+s   SHADOW_SLOTS[s] [5:0] start, [13:8] count, [22:16] level
-0x3F     STATUS_CLEAR    bit ``s`` clears stream ``s``'s ``overflow`` and ``rate_high`` at once
-=======  ==============  ===============================================================
+=======  ===============  ===============================================================
+Address  Name             Fields
+=======  ===============  ===============================================================
+0x00+s   SHADOW_SLOTS[s]  [5:0] start, [13:8] count, [22:16] level
+0x3F     STATUS_CLEAR     bit ``s`` clears stream ``s``'s ``overflow`` and ``rate_high`` at once
+=======  ===============  ===============================================================
 
 ``cfg_apply`` copies the shadow into the pending copy and sets ``pending``.
 
