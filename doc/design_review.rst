@@ -94,3 +94,52 @@ SR-6  Ports were timed against the block's own latency of   serious   The constr
       lane output hold passed sign-off and failed at the              minimum delays, so output hold is repaired against
       PHY by about 60 ps.                                             the neighbours' clock.
 ====  ====================================================  ========  ====================================================  ========================================
+
+3 Review of the changed plan
+============================
+
+The fixes above changed the architecture, so the changed plan was reviewed
+again in the same way. The cases it found and their fixes are listed in the
+following table.
+
+=====  ====================================================  ========  ====================================================  ========================================
+ID     Failing case                                          Severity  Fix                                                   Cover
+=====  ====================================================  ========  ====================================================  ========================================
+AR-1   One apply disabled stream 0 and enabled stream 1      serious   Rule 1 also rejects an enabled path whose HopID       ``test=reconfig`` (the move in one apply
+       with the same HopID. Words that the router sent                 belongs to another path enabled in the active table,  is rejected with rule 1) and a model
+       before it sampled the withdrawal went to stream 1,              this adapter included, so a HopID moves only by two   test
+       were counted as overruns, and a foreign word entered            applies.
+       its buffer.
+AR-2   Disabling a path under traffic set ``unknown_hopid``  minor     Words of a disabled path are dropped without a        ``test=reconfig`` checks that no sticky
+       or ``framing`` for a router that kept the contract,             sticky, and the withdrawal closes the packet for      is set
+       and the moment a withdrawal closed a packet had two             words sampled after the router samples it.
+       readings.
+AR-3   The next return was computed without the message      serious   The top counts a message when it loads the register,  credit assertion on every run
+       still in the register, so one path could be granted             one edge before the router acts on it.
+       15 credits twice and the router held 143.
+AR-4   An APB reset during a long apply dropped the          serious   The clk side returns a ``busy`` level, and the pclk   ``test=apb_reset`` (reset in mid-apply,
+       request. The next command then took the late                    side starts no command after an APB reset or an       then a second apply)
+       acknowledge of the old one and stored a candidate               abandoned command until acknowledge and ``busy`` are
+       that never ran.                                                 both low.
+AR-5   The pclk side noticed a short core reset late, so a   serious   The clk side accepts requests only while its copy of  ``test=core_reset`` with a 1 ns pulse
+       command written in that window ran on the reset                 the pclk side's view of the core reset shows the      and an apply written right after it
+       core, and its late acknowledge completed the first              core out of reset. The view is released at least one
+       re-send.                                                        pclk edge after the pclk side drops its request.
+AR-6   After a short core reset the partitions, still        serious   The credit model and the ``crd_free`` receive         ``test=core_reset`` with a 1 ns pulse
+       running, freed words into freshly reset ``held``                registers are reset over the same span as the ready   under traffic and the credit assertion
+       counters, which wrapped.                                        flop, to one edge after the last partition stage.
+AR-7   The top logic (about 2,440 flops and 13,000 cells)    serious   The top logic uses the whole cross (spine and both    top placement utilization over the cross
+       was sized against the 11.664 um spine alone, which              east-west channels, about 5,200 um2), and the         and the floorplan check script
+       it would fill to 68% or more, and the outline                   outline derivation is written from the first
+       derivation was missing.                                         synthesis.
+AR-8   The boundary budget derated only the clock, while     minor     Each side of the boundary owns 351 ps.                partition port budgets in the sign-off
+       sign-off derates data cells and nets by 5% too, so 2                                                                  configuration and flat timing
+       x 369 ps of logic timed at 775 ps.
+AR-9   A disabled stream set to count 0 with 92 words        minor     Rule 6 rejects enabling a disabled path that still    ``test=reconfig`` (re-enable while busy
+       buffered kept them for ever, and a later enable                 holds words, and a zero count while the path holds    is rejected with rule 6) and a model
+       under a new HopID sent them first.                              words.                                                test
+AR-10  The first ``pending`` poll could read the old value,  minor     The first poll is at least four edges after           ``test=reconfig`` (two applies back to
+       so an apply completed before adoption, and the                  ``cfg_apply``, and the table names the first take of  back)
+       meeting table's "next take of slot 63" could fall               slot 63 after ``cfg_apply`` reaches the partition.
+       before ``cfg_apply`` arrived.
+=====  ====================================================  ========  ====================================================  ========================================

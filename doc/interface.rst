@@ -88,8 +88,9 @@ scan_out         out    4        chain outputs
 ----------
 
 Registers are 32 bits wide at word-aligned byte addresses. An access to an
-unmapped address completes with ``PSLVERR`` high, reads zero and writes
-nothing. Reserved bits read zero. Fields of streams at or above ``STREAMS``
+unmapped or unaligned address completes with ``PSLVERR`` high, reads zero and
+writes nothing. A read of a write-only register returns zero, and a write of
+a read-only register is ignored, both without an error. Reserved bits read zero. Fields of streams at or above ``STREAMS``
 read zero and ignore writes. Accesses that need a command (Section 3.4) hold
 ``PREADY`` low until the command engine takes them and, for reads, until the
 data is back. All other accesses complete with ``PREADY`` high in their access
@@ -133,7 +134,10 @@ Offset         Name            Access  Fields
 =============  ==============  ======  ============================================================
 
 ``PATH`` and ``SLOTS`` reset to zero. ``apply`` latches the eight registers into
-the command register, so later writes go to the next apply. ``aborted`` is set
+the command register, so later writes go to the next apply. A write with both
+bits set runs the apply and then the clear. ``clear_status`` clears every
+stream of the partition. The applies re-sent after a core reset leave
+``APPLY_STATUS`` unchanged. ``DROP_COUNT`` is not cleared by ``clear_top``. ``aborted`` is set
 when a core reset abandons an apply or clear of this adapter.
 
 3.4 Commands
@@ -196,7 +200,7 @@ withdrawal and a word of that path, one edge     the word is dropped and ``credi
 crd_free pulse and a word of one path, one edge  both apply to ``held``
 enable and disable in one apply                  both take effect at one edge; withdrawals go one a cycle, ahead of returns
 words of a path that is being disabled           dropped from the edge at which the path table changes
-apply against traffic                            the path table changes at one edge; the slot table at the next take of slot 63
+apply against traffic                            the path table changes at one edge; the slot table at the first take of slot 63 after ``cfg_apply`` reaches the partition
 apply while a command is in flight               waits with ``PREADY`` low; executed in order
 register write while its apply is in flight      goes into the next apply
 APB read against a status update                 returns the value at the edge the clk side reads it

@@ -88,6 +88,11 @@ least one edge after the last of that logic leaves it. ``apb_pready`` is built
 the same way from the pclk reset pipeline. No port accepts a transfer at an
 edge where the logic behind it is in reset.
 
+The partitions leave reset up to three edges after the top's logic, and until
+then they can still free words. The credit model and the registers that
+receive ``crd_free`` are therefore reset over the same span as the ready flop,
+so a pulse from before the reset never reaches the fresh counters.
+
 A core reset alone has the following effect:
 
 * the datapath, stream buffers, credit counters, path table and partition
@@ -159,8 +164,10 @@ its first word.
 
 A word is dropped, counted in ``DROP_COUNT`` and not steered when:
 
-* its packet matched no enabled path (sticky ``unknown_hopid``);
-* its path was disabled after the packet started;
+* its packet matched no path (sticky ``unknown_hopid``);
+* its packet matched only a disabled path, or its path was disabled after the
+  packet started. No sticky is set, because a router that keeps the contract
+  can still send such words until it samples the withdrawal;
 * its path had no credit left in the top's credit model (sticky
   ``credit_overrun``), which only a router that breaks the credit contract
   causes;
@@ -168,7 +175,8 @@ A word is dropped, counted in ``DROP_COUNT`` and not steered when:
 
 A start of packet while a packet is open closes the open one and sets sticky
 ``framing``. A withdrawal of a path's credits (Section 3.3) closes an open
-packet of that path.
+packet of that path for the words sampled after the edge at which the router
+samples the withdrawal.
 
 3.3 Credits
 -----------
@@ -189,7 +197,10 @@ words still held, and a disable and re-enable never over-grants.
 
 The credit port carries one message per cycle, registered at the top. The
 router acts on it at the rising edge where ``lnk_crd_valid`` or
-``lnk_crd_clear`` is high, and the top updates its model at that same edge.
+``lnk_crd_clear`` is high. The top counts a message in its model at the edge
+where it loads the message register, one edge earlier, so a message that is
+still in the register is never granted twice, and the model's ``credits`` is
+never below the router's.
 
 =================  ===============  ==============  ===========================================
 lnk_crd_valid      lnk_crd_clear    lnk_crd_count   Meaning
@@ -200,8 +211,12 @@ lnk_crd_valid      lnk_crd_clear    lnk_crd_count   Meaning
 0                  1                0               clear every credit of every HopID
 =================  ===============  ==============  ===========================================
 
-The returns are chosen by a round robin over the paths, one path a cycle, each
-with up to 15 credits. Withdrawals come before returns.
+Returns go by a round robin over the paths that have room, one path a cycle,
+starting after the last path served. Each return carries ``min(15, 128 -
+credits - held)``. Withdrawals come before returns, and withdrawals still
+queued while ``lnk_crd_clear`` is high are dropped, since the clear covers
+them. A word is checked against ``credits`` as they were before the edge that
+accepts it.
 
 The router's credit contract, which the integration notes repeat:
 
@@ -246,9 +261,10 @@ in this order of preference:
    that register holds a word of the stream (the empty-buffer bypass). The
    word is then not written.
 
-Every word that leaves a stream produces one pulse on ``crd_free[stream]``, one
-cycle later. A word that arrives at a full buffer is dropped and sets the
-stream's sticky ``overflow``. It also produces a ``crd_free`` pulse, so the
+Every word that leaves a stream produces one pulse on ``crd_free[stream]``,
+which is high in the cycle after the edge that follows the take. A word that
+arrives when the buffer would still hold 128 words after that edge's take is
+dropped and sets the stream's sticky ``overflow``. It also produces a ``crd_free`` pulse, so the
 top's count stays right. Only a router that breaks the credit contract can
 cause this, and the top drops such words first.
 
@@ -270,7 +286,8 @@ The MTP header word is laid out as follows.
 ==========  ================================================================
 Bits        Content
 ==========  ================================================================
-[15:0]      MTP sequence number, 0 for the first MTP after reset, wrapping
+[15:0]      MTP sequence number, 0 for the first MTP after reset, wrapping;
+            it advances at the take of slot 63
 [19:16]     stream present mask, bit ``s`` set when ``count[s]`` is not zero
 [31:20]     zero
 [47:32]     stream 0: ``start`` in [37:32], ``count`` in [45:40], others zero
@@ -280,7 +297,8 @@ Bits        Content
 [127:96]    32'h4D54_5048
 ==========  ================================================================
 
-Fields of streams at or above ``STREAMS`` read zero.
+A stream with a zero ``count`` still shows its ``start``. Fields of streams
+at or above ``STREAMS`` read zero.
 
 The partition holds three copies of the slot table: the shadow, written on
 the ``cfg_`` bus; the pending copy, loaded from the shadow by ``cfg_apply``;
@@ -373,7 +391,8 @@ more than its slots carry keeps its buffer below ``level``, a field of its slot
 word that software sets from the stream's burst size. At every take of slot 0
 each stream's occupancy is compared with its ``level``, and a stream above it
 sets its sticky ``rate_high``. The stream also counts data words and fill words
-sent in its own slots.
+sent in its own slots. Where a sticky is set and cleared at one edge, the set
+wins.
 
 5 Configuration and status
 ==========================
@@ -398,6 +417,14 @@ acknowledge, takes the result and drops the request, and the clk side drops
 the acknowledge when it sees the request low. A new command waits for the
 acknowledge to fall.
 
+The clk side accepts a request only while its synchronized copy of the pclk
+side's view of the core reset (Section 5.4) shows the core out of reset. It
+also returns a ``busy`` level, high while it executes a command or holds the
+acknowledge, through a synchronizer. After an APB reset, and after abandoning
+a command, the pclk side starts no command until it sees both the acknowledge
+and ``busy`` low, so a late acknowledge of an old command can never complete a
+new one.
+
 The commands are listed in the following table.
 
 ============  =====================================================================
@@ -414,7 +441,9 @@ read          read one status word of a partition or of the top
 
 The clk side executes one command at a time. An apply completes only after
 its partition has adopted the table, so a second apply can never overwrite the
-shadow before the first is active.
+shadow before the first is active. The engine reads ``pending`` for the first
+time at least four edges after it drives ``cfg_apply``, so that read already
+sees the new table pending.
 
 5.3 Apply check
 ---------------
@@ -424,13 +453,20 @@ what is really active, also after an APB reset. An apply is rejected, and
 nothing changes, when any of these holds:
 
 #. two enabled paths of the candidate have the same HopID, or an enabled path
-   of the candidate has the HopID of an enabled path of another adapter;
+   of the candidate has the HopID of another path that is enabled in the
+   active table, in any adapter, this one included. A HopID therefore moves
+   between paths only by a disabling apply followed by an enabling one, so its
+   withdrawal is complete before it is granted again;
 #. a path that is enabled in the active table and stays enabled changes its
    HopID (disable it first);
 #. a stream with a non-zero ``count`` has ``start`` of 0 or ``start + count``
    above 64;
 #. two streams with non-zero ``count`` have overlapping slot ranges;
-#. a stream at or above ``STREAMS`` is enabled or has a non-zero ``count``.
+#. a stream at or above ``STREAMS`` is enabled or has a non-zero ``count``;
+#. a path that is disabled in the active table is enabled while it still
+   holds words (``held`` above zero), or a stream's ``count`` becomes zero
+   while its path holds words. Words of an old source never leave under a new
+   one, and no word is stranded in a stream without slots.
 
 A rejected apply sets the adapter's sticky ``apply_error`` with the number of
 the first failing rule. A passing apply stores the candidate as the applied
@@ -439,12 +475,20 @@ copy in the pclk domain.
 5.4 Re-send after a core reset
 ------------------------------
 
-The pclk side holds its own ``reset_sync`` of ``rst_n``. While it shows the core
-in reset, the command in flight is abandoned, a waiting status read completes
-with ``PSLVERR`` high, and no command starts. When it shows the core out of
-reset, the pclk side re-sends the applied copy of adapters 0 to 3 as four apply
-commands, ahead of any new command. These passed together before, so they
-pass again.
+The pclk side holds its own ``reset_sync`` of ``rst_n`` (the view of the core
+reset). Its flops are reset by ``rst_n`` alone, so an APB reset does not touch
+it. At the first pclk edge at which it shows the core in reset, the pclk side
+drops any request, abandons the command in flight, completes a waiting status
+read with ``PSLVERR`` high and sets ``resend_pending``. The view is released at
+least one pclk edge later, and only then does the clk side accept requests
+again, so no command from before the reset runs on the reset core. When the
+view shows the core out of reset and ``busy`` is low, the pclk side re-sends
+the applied copy of adapters 0 to 3 as four apply commands, ahead of any new
+command. These passed together before, so they pass again.
+
+The clk side's own reset ends about 6 ns after ``rst_n`` rises and the view's
+10 to 20 ns after it, so the clk side never sees the view released before its
+own reset ends.
 
 5.5 Status
 ----------
@@ -518,7 +562,7 @@ of 11.664 um that holds the top logic. The west partitions are placed R0 and
 the east ones MY, so one abstract and one pin assignment serve all four.
 Channels between partitions are at most 12 um. Partition width and height,
 instance origins and the north-south pitch lie on 0.432 um in x and 2.16 um in
-y. The derivation of the outline from the first synthesis is in Section 7.5.
+y. The outline is derived from the first synthesis in Section 7.5.
 
 Inside a partition, data flows from the inner edge (east in R0) to the outer
 edge. The eight macros stand in one row flush with the north core edge, paired
@@ -547,9 +591,9 @@ that output hold is fixed against the neighbours' real clock.
 
 A stage launched by a scan flop has about 678 ps of logic and wire at the
 slow corner, and one launched by the macro about 559 ps. The boundary between
-the levels is registered on both sides, and each side owns about 369 ps of
-it: (862 - 80 - 44) / 2, after uncertainty, clock spread and the derate on the
-unshared clock path. Partition port budgets are set from the worst of the four
+the levels is registered on both sides, and each side owns about 351 ps of
+it: (862 - 80 - 44) / 2 / 1.05, after uncertainty, clock spread, the derate on
+the unshared clock path and the 5% derate on the data path itself. Partition port budgets are set from the worst of the four
 instances.
 
 The static IR drop of 2.5% per rail is shared as 0.5% inside a partition and
