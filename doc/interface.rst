@@ -112,8 +112,8 @@ Offset   Name            Access  Fields
 =======  ==============  ======  ===================================================================
 
 ``core_reset`` is the pclk side's view of the core reset. ``busy`` is high while
-a command is in flight. ``resend_pending`` is high from the end of a core reset
-until the four re-sent applies are complete.
+a command is in flight. ``resend_pending`` is high from the start of a core
+reset until the four re-sent applies are complete.
 
 3.3 Adapter registers
 ---------------------

@@ -214,7 +214,7 @@ lnk_crd_valid      lnk_crd_clear    lnk_crd_count   Meaning
 Returns go by a round robin over the paths that have room, one path a cycle,
 starting after the last path served. Each return carries ``min(15, 128 -
 credits - held)``. Withdrawals come before returns, and withdrawals still
-queued while ``lnk_crd_clear`` is high are dropped, since the clear covers
+queued while the global clear is high are dropped, since the clear covers
 them. A word is checked against ``credits`` as they were before the edge that
 accepts it.
 
@@ -228,7 +228,9 @@ The router's credit contract, which the integration notes repeat:
 * it holds no credits while ``lnk_crd_clear`` is high.
 
 When a path is disabled, its credits are withdrawn and its ``credits``
-counter is set to zero. Words for it that the router sent before the
+counter is set to zero. A disabled path keeps the HopID it had while enabled,
+whatever the disabling apply writes, until an apply enables it again, so that
+words the router sends before it samples the withdrawal still match it. Words for it that the router sent before the
 withdrawal are dropped. The buffered words of a disabled path still leave in
 its slots, and their ``crd_free`` pulses decrement ``held`` without a return.
 A HopID therefore leaves the router as soon as its path is disabled, and it
@@ -464,8 +466,8 @@ nothing changes, when any of these holds:
 #. two streams with non-zero ``count`` have overlapping slot ranges;
 #. a stream at or above ``STREAMS`` is enabled or has a non-zero ``count``;
 #. a path that is disabled in the active table is enabled while it still
-   holds words (``held`` above zero), or a stream's ``count`` becomes zero
-   while its path holds words. Words of an old source never leave under a new
+   holds words (``held`` above zero), or the candidate gives a stream a zero
+   ``count`` while its path holds words. Words of an old source never leave under a new
    one, and no word is stranded in a stream without slots.
 
 A rejected apply sets the adapter's sticky ``apply_error`` with the number of
