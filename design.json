@@ -26,24 +26,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dpoa_top_tb",
-    "files": ["tb/dpoa_top_tb.sv"],
+    "files": [
+      "tb/dpoa_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dpoa_model.py",
-  "macros": ["fakeregfile_128x64", "dpoa_adapter"],
+  "macros": [
+    "fakeregfile_128x64",
+    "dpoa_adapter"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dpoa_top/config.mk", "sdc": ["flow/dpoa_top/func.sdc"]},
-  "goal": {"figure": "bench_link_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dpoa_top/setup.tcl",
+    "sdc": [
+      "flow/dpoa_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

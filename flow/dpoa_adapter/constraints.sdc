@@ -1,0 +1,90 @@
+# ============================================================================
+# constraints.sdc : dpoa_adapter clock, port budgets and derates
+# ============================================================================
+
+# Times in ps, capacitance in fF. The sign-off modes set timing_mode and
+# their case analysis ahead of this file. The flow reads it alone, with
+# scan_en left free so that shift paths get hold repair.
+if {![info exists timing_mode]} { set timing_mode func }
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+set clk_period 888.9
+if {$timing_mode eq "shift"} { set clk_period 10000.0 }
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The register file has a typical view only, so its delays carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ============================================================================
+# Mean clock arrival and the PHY offset
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The PHY adapters capture the lanes 595 ps after the clock source at the
+# slow corner, and the top trunk spends a planned 180 ps of that before clk.
+# Lane output hold is set against the remaining 415 ps, scaled to the corner
+# and less the mean arrival here. Before the tree that arrival is 0, so the
+# full 415 ps applies. A session with several corners takes the slow figure,
+# which is the larger one. The offset never goes below 0, so it only tightens.
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} { set corner_role $::env(SIGNOFF_ROLE) }
+set insertion_scale [dict get {slow 1.00 typical 0.75 fast 0.60} $corner_role]
+set phy_offset [expr {max(0.0, 415.0 * $insertion_scale - [mean_clock_arrival clk slow])}]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Spine ports: 431 ps each side of the registered boundary. Lanes: the top's
+# 360 ps plus 40 ps of top wire and port buffer. Scan: the top's 400 ps, its
+# 135 ps offset and 100 ps of route from the south edge.
+set spine_budget 431
+set lane_budget  400
+set scan_budget  635
+if {$timing_mode eq "shift"} {
+    set spine_budget 6000
+    set lane_budget  6000
+    set scan_budget  6000
+}
+
+set spine_inputs  [get_ports {rst_n in_* cfg_* sts_addr*}]
+set spine_outputs [get_ports {crd_free* sts_data*}]
+set lane_outputs  [get_ports {lane_sym* lane_valid*}]
+set scan_inputs   [get_ports {scan_en scan_in*}]
+set scan_outputs  [get_ports {scan_out*}]
+
+# Spine
+set_input_delay  {*}$outside -max $spine_budget $spine_inputs
+set_input_delay  {*}$outside -min 0             $spine_inputs
+set_output_delay {*}$outside -max $spine_budget $spine_outputs
+set_output_delay {*}$outside -min 0             $spine_outputs
+
+# Lanes
+set_output_delay {*}$outside -max $lane_budget          $lane_outputs
+set_output_delay {*}$outside -min [expr {-$phy_offset}] $lane_outputs
+
+# Scan
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0            $scan_outputs

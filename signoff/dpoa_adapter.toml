@@ -1,0 +1,84 @@
+# ============================================================================
+# dpoa_adapter.toml : partition sign-off configuration
+# ============================================================================
+include = "signoff/dpoa_adapter.limits.toml"
+design  = "designs/dpoa_adapter.json"
+
+[files]
+synth = "build/dpoa_adapter/synth.v"
+odb   = "build/dpoa_adapter/final.odb"
+gds   = "build/dpoa_adapter/final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The register file has one typical view, used at every corner
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/dpoa_adapter/func.sdc", "flow/dpoa_adapter/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/dpoa_adapter/shift.sdc", "flow/dpoa_adapter/constraints.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Registered boundary to the spine: 431 ps each side
+[[timing.port]]
+name     = ["rst_n", "in_*", "cfg_*", "sts_addr"]
+modes    = ["func"]
+input_ns = [0.0, 0.431]
+
+[[timing.port]]
+name      = ["crd_free", "sts_data"]
+modes     = ["func"]
+output_ns = [0.0, 0.431]
+
+# Lanes: the top's 360 ps to the PHY plus its wire and port buffer
+[[timing.port]]
+name      = ["lane_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+# Scan ports, wired straight to the top's south edge
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.635]
+output_ns = [0.0, 0.635]
+
+# Scan shift: the top's 50% of the period plus its route
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# Spine registers and the top's wires
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ============================================================================
+# Inserted logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after placement; scan_out is tied low in the RTL until then"

@@ -1,0 +1,99 @@
+# ============================================================================
+# dpoa_top.toml : top-level sign-off configuration
+# ============================================================================
+include = "signoff/dpoa_top.limits.toml"
+design  = "design.json"
+
+# Views of the hardened partition; -D adapter_views=... points at other ones
+[vars]
+adapter_views = "build/dpoa_adapter"
+
+[files]
+synth = "build/dpoa_top/synth.v"
+odb   = "build/dpoa_top/final.odb"
+gds   = "build/dpoa_top/final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Hardened partition, placed four times
+[[macro]]
+name = "dpoa_adapter"
+lef  = "$adapter_views/dpoa_adapter.lef"
+gds  = "$adapter_views/final.gds"
+lib  = { slow = "$adapter_views/dpoa_adapter_slow.lib", typical = "$adapter_views/dpoa_adapter_typical.lib", fast = "$adapter_views/dpoa_adapter_fast.lib" }
+
+# Register file inside the partitions, with its one typical view
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/dpoa_top/func.sdc", "flow/dpoa_top/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/dpoa_top/shift.sdc", "flow/dpoa_top/constraints.sdc"]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Resets in function mode: each raw reset reaches only reset_sync
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "rst_n and presetn are asynchronous and enter each domain through reset_sync"
+
+# Resets in shift mode: test_mode bypasses reset_sync
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode makes reset_sync transparent, so the tester drives each reset from its port and holds it through the shift"
+
+# Request into the clk domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.command_request"]
+reason = "four-phase request, a level held until the acknowledge returns"
+
+# Acknowledge and busy flag into the pclk domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_engine.command_ack", "u_cfg_engine.command_busy"]
+reason = "acknowledge of the four-phase handshake and the engine's busy level"
+
+# Command fields into the clk domain
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.command_apply", "u_cfg_cdc.command_clear", "u_cfg_cdc.command_clear_top",
+          "u_cfg_cdc.command_read", "u_cfg_cdc.command_read_top", "u_cfg_cdc.command_adapter",
+          "u_cfg_cdc.command_index", "u_cfg_cdc.command_hopid", "u_cfg_cdc.command_enable",
+          "u_cfg_cdc.command_start", "u_cfg_cdc.command_count", "u_cfg_cdc.command_level"]
+reason = "the command register is held while the request is high and is taken only at the rising edge of the synchronized request"
+
+# Result into the pclk domain
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_engine.result_pass", "u_cfg_engine.result_rule", "u_cfg_engine.result_data"]
+reason = "the result is held until the request falls and is taken only at the rising edge of the synchronized acknowledge"
+
+# ============================================================================
+# Inserted logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after placement; scan_out is tied low in the RTL until then"
