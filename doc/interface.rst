@@ -174,7 +174,9 @@ Address  Name             Fields
 ----------------
 
 ``sts_data`` gives, two cycles after ``sts_addr``, the word listed in the
-following table. Other addresses read zero.
+following table. Other addresses read zero. The data and fill word counters
+count a take one edge after it, to keep their carry chains off the take
+path.
 
 =======  =================  ============================================================
 Address  Name               Fields
