@@ -1,0 +1,12 @@
+# ============================================================================
+# eco.tcl : dpoa_adapter repair after global placement
+# ============================================================================
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fanout
+repair_design
+
+# Setup at ideal clocks, with the clock tree's share left as margin
+repair_timing -setup -setup_margin 0 -repair_tns 100

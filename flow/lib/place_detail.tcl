@@ -1,0 +1,18 @@
+# ============================================================================
+# place_detail.tcl : placement repair and legalization
+# ============================================================================
+
+source [file dirname [info script]]/session.tcl
+
+open_stage 4_place_global
+estimate_parasitics -placement
+
+source $::env(BLOCK_DIR)/eco.tcl
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_place_detail
+save_stage 5_place_detail
