@@ -595,10 +595,43 @@ A stage launched by a scan flop has about 678 ps of logic and wire at the
 slow corner, and one launched by the macro about 559 ps. The boundary between
 the levels is registered on both sides, and each side owns about 351 ps of
 it: (862 - 80 - 44) / 2 / 1.05, after uncertainty, clock spread, the derate on
-the unshared clock path and the 5% derate on the data path itself. Partition port budgets are set from the worst of the four
-instances.
+the unshared clock path and the 5% derate on the data path itself. Partition
+port budgets are set from the worst of the four instances.
 
 The static IR drop of 2.5% per rail is shared as 0.5% inside a partition and
 2.0% in the top grid, with 2 mW per macro. The top grid is fed from an assumed
 bump array on M9 at a 40 um pitch per rail. SLVT cells stay at or below 35% of
 the cells at each level.
+
+7.5 Outline
+-----------
+
+The outline follows from the first synthesis of the partition (run
+``synth-1`` in the run records). Its derivation is given in the following
+table.
+
+==========================================  ==============  ==============================================
+Item                                        Value           Derivation
+==========================================  ==============  ==============================================
+Partition standard cells after synthesis    1,323 um2       9,652 cells
+Scan, taps                                  156 um2         SDFH swap and one tap column every 30 um
+Macros                                      2,247 um2       8 x 8.36 x 33.6 um
+Core area at 52% utilization                7,170 um2       (1,323 + 156 + 2,247) / 0.52
+Core width                                  124.416 um      macro row: 8 x 8.36 + 4 pin channels of 11.04,
+                                                            2.0 um halo west, at least 10 um free east
+Core height                                 57.24 um        7,170 / 124.416, rounded to 2.16 um
+Partition die                               126.576 x       core plus 2.16 um margin north, on the
+                                            60.48 um        0.432 by 2.16 um grid
+Spine                                       11.664 um       at most 12 um, on the 0.432 um grid
+Channel between north and south partitions  10.8 um         largest multiple of 2.16 um under 12 um
+Margins west, east, north, south            6.048, 6.048,   port buffers west and east, link and APB
+                                            8.64, 4.32 um   pins north, scan ports south
+Top die                                     276.912 x       2 x 126.576 + 11.664 + 2 x 6.048 wide,
+                                            144.72 um       2 x 60.48 + 10.8 + 8.64 + 4.32 tall
+==========================================  ==============  ==============================================
+
+The partition comes out at about 40% of the planned 24,000 cells, so the die
+is smaller than the first estimate of about 305 x 161 um. The top logic
+(about 14,600 cells) sits in the cross of the spine and the east-west channel
+and in the north margin, at about 28% of the free area there.
+
