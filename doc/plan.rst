@@ -211,9 +211,10 @@ lnk_crd_valid      lnk_crd_clear    lnk_crd_count   Meaning
 0                  1                0               clear every credit of every HopID
 =================  ===============  ==============  ===========================================
 
-Returns go by a round robin over the paths that have room, one path a cycle,
-starting after the last path served. Each return carries ``min(15, 128 -
-credits - held)``. Withdrawals come before returns, and withdrawals still
+Returns go by a fixed rotation that visits one path a cycle, every path in
+turn. A visited path that is enabled and has room gets a return of ``min(15,
+128 - credits - held)``. A path is therefore visited once in 16 cycles, which
+refills it far faster than any stream drains. Withdrawals come before returns, and withdrawals still
 queued while the global clear is high are dropped, since the clear covers
 them. A word is checked against ``credits`` as they were before the edge that
 accepts it.
