@@ -407,20 +407,20 @@ class Top:
         return True
 
     def _credit_message(self):
+        # The rotation visits one path every cycle, whatever is sent
+        self.round_robin = (self.round_robin + 1) % self.paths
+        visited = self.round_robin
+
         # A global clear already covers any withdrawal queued under it
         while self.withdrawals:
             path, hopid = self.withdrawals.popleft()
             if not self.crd_clear:
                 return CreditMessage(1, 1, hopid, 0), path
 
-        paths = self.paths
-        for offset in range(1, paths + 1):
-            path = (self.round_robin + offset) % paths
-            room = CREDIT_MAX - self.credits[path] - self.held[path]
-            if self.enabled[path] and room > 0:
-                self.round_robin = path
-                self.crd_clear = False
-                return CreditMessage(1, 0, self.hopid[path], min(room, RETURN_MAX)), path
+        room = CREDIT_MAX - self.credits[visited] - self.held[visited]
+        if self.enabled[visited] and room > 0:
+            self.crd_clear = False
+            return CreditMessage(1, 0, self.hopid[visited], min(room, RETURN_MAX)), visited
 
         return (CLEAR_MESSAGE if self.crd_clear else IDLE_MESSAGE), None
 
