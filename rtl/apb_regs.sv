@@ -138,7 +138,7 @@ module apb_regs
     if (hit_id)
       read_value = {24'h44504F, 4'(ADAPTERS), 4'(STREAMS)};
     if (hit_global_status)
-      read_value = {29'd0, resend_due && !core_in_reset, command_in_flight, core_in_reset};
+      read_value = {29'd0, resend_due, command_in_flight, core_in_reset};
     if (hit_apply_status)
       read_value = {22'd0, aborted[access_adapter], apply_error[access_adapter], 5'd0,
                     apply_rule[access_adapter]};
@@ -157,11 +157,10 @@ module apb_regs
   assign read_done      = access_waiting && !apb_pwrite && read_issued && result_valid;
   assign read_abort     = access_waiting && !apb_pwrite && core_reset_rise;
 
+  // Follows the view alone, so an APB reset cannot fake the start of a core
+  // reset
   always_ff @(posedge pclk) begin
-    if (!rst_n)
-      core_seen <= 1'b0;
-    else
-      core_seen <= core_in_reset;
+    core_seen <= core_in_reset;
   end
 
   assign core_reset_rise = core_in_reset && !core_seen;
@@ -328,10 +327,10 @@ module apb_regs
     assign applied_level[a]  = applied_level_q;
   end
 
-  // Apply status
+  // Apply status, left alone by the re-sent applies
   always_comb begin
     for (int a = 0; a < ADAPTERS; a++) begin
-      apply_result[a] = result_valid && command_apply && command_adapter == 2'(a);
+      apply_result[a] = result_valid && command_apply && !resend_due && command_adapter == 2'(a);
       status_write[a] = access_end && apb_pwrite && hit_apply_status && access_adapter == 2'(a);
     end
   end

@@ -17,8 +17,7 @@ module apb_reset (
   logic sync2_rst_n;
   logic beyond_rst_n;
   logic core_sync_rst_n;
-  logic core_view1_rst_n;
-  logic core_view2_rst_n;
+  logic core_view_rst_n;
 
   reset_sync u_reset_sync (
     .clk         (pclk),
@@ -37,7 +36,8 @@ module apb_reset (
 
   assign pready_hold = !(sync2_rst_n && logic_rst_n && beyond_rst_n);
 
-  // Core reset seen from pclk. The synchronizer catches a pulse of any width.
+  // Core reset seen from pclk. The synchronizer catches a pulse of any width,
+  // and no flop of this view is reset by presetn.
   reset_sync u_core_sync (
     .clk         (pclk),
     .async_rst_n (rst_n),
@@ -45,11 +45,10 @@ module apb_reset (
     .sync_rst_n  (core_sync_rst_n)
   );
 
+  // The view crosses to clk, so it is taken straight from a flop
   always_ff @(posedge pclk) begin
-    core_view1_rst_n <= core_sync_rst_n;
-    core_view2_rst_n <= core_view1_rst_n;
+    core_view_rst_n <= core_sync_rst_n;
+    core_in_reset   <= !core_view_rst_n;
   end
-
-  assign core_in_reset = !core_view2_rst_n;
 
 endmodule

@@ -7,6 +7,7 @@ module cfg_engine
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             core_ready,
+  input  logic                             view_in_reset,
 
   // Command crossing, fields held while the request is high
   input  logic                             command_request,
@@ -28,11 +29,13 @@ module cfg_engine
   output logic [2:0]                       result_rule,
   output logic [31:0]                      result_data,
 
-  // Path table
+  // Path table and credit model
   output logic [PATHS-1:0][HOPID_W-1:0]    path_hopid,
+  output logic [PATHS-1:0]                 path_known,
   output logic [PATHS-1:0]                 path_enable,
   output logic [PATHS-1:0]                 withdraw_request,
   input  logic                             withdraw_idle,
+  input  logic [PATHS-1:0]                 path_held,
 
   // Top status
   output logic                             clear_errors,
@@ -73,7 +76,8 @@ module cfg_engine
 
   state_t                          state;
   logic                            request_seen;
-  logic                            armed;
+  logic                            view_seen;
+  logic                            view_cycled;
   logic                            take;
   logic [1:0]                      other;
   logic [1:0]                      slot;
@@ -94,13 +98,19 @@ module cfg_engine
 
   logic [STREAMS-1:0][HOPID_W-1:0] own_hopid;
   logic [STREAMS-1:0]              own_enable;
+  logic [STREAMS-1:0]              own_held;
   logic [STREAMS-1:0][SLOT_W:0]    slot_end;
   logic                            duplicate_hopid;
   logic                            hopid_changed;
   logic                            slot_range;
   logic                            slot_overlap;
-  logic                            other_hopid;
-  logic [4:1]                      rule_failed;
+  logic                            words_held;
+  logic                            active_hopid;
+  logic                            rule_hopid;
+  logic                            rule_change;
+  logic                            rule_range;
+  logic                            rule_overlap;
+  logic                            rule_held;
   logic                            check_pass;
   logic [2:0]                      first_rule;
   logic                            pending;
@@ -112,19 +122,26 @@ module cfg_engine
     .sync_out (request_seen)
   );
 
-  // A request still high from before a core reset is not taken again: the
-  // engine waits to see it low once before it acts on a rising request.
+  // pclk side's view of the core reset
+  sync_2ff u_view_sync (
+    .clk      (clk),
+    .async_in (view_in_reset),
+    .sync_out (view_seen)
+  );
+
+  // After a short core reset the view can still show the core running
+  // while this side is already out of reset, and a request seen then may
+  // predate the reset. Requests are therefore taken only once the view has
+  // shown this reset and released it.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      armed <= 1'b0;
-    else if (!request_seen)
-      armed <= 1'b1;
-    else if (take)
-      armed <= 1'b0;
+      view_cycled <= 1'b0;
+    else if (view_seen)
+      view_cycled <= 1'b1;
   end
 
   // The link is ready only once every partition is out of reset
-  assign take = (state == IDLE) && armed && request_seen && core_ready;
+  assign take = (state == IDLE) && request_seen && view_cycled && !view_seen && core_ready;
 
   // Command capture
   always_ff @(posedge clk) begin
@@ -149,15 +166,17 @@ module cfg_engine
     for (int s = 0; s < STREAMS; s++) begin
       own_hopid[s]  = path_hopid[int'(current_adapter) * STREAMS + s];
       own_enable[s] = path_enable[int'(current_adapter) * STREAMS + s];
+      own_held[s]   = path_held[int'(current_adapter) * STREAMS + s];
     end
   end
 
-  // Rules 1 to 4 within the candidate and against its own active paths
+  // Rules 1 to 4 and 6 within the candidate and against its own paths
   always_comb begin
     duplicate_hopid = 1'b0;
     hopid_changed   = 1'b0;
     slot_range      = 1'b0;
     slot_overlap    = 1'b0;
+    words_held      = 1'b0;
 
     for (int s = 0; s < STREAMS; s++) begin
       slot_end[s] = {1'b0, current_start[s]} + {1'b0, current_count[s]};
@@ -167,6 +186,9 @@ module cfg_engine
 
       if (current_count[s] != '0 && (current_start[s] == '0 || slot_end[s] > (SLOT_W+1)'(SLOTS)))
         slot_range = 1'b1;
+
+      if (own_held[s] && ((current_enable[s] && !own_enable[s]) || current_count[s] == '0))
+        words_held = 1'b1;
     end
 
     for (int s = 0; s < STREAMS; s++) begin
@@ -181,31 +203,35 @@ module cfg_engine
     end
   end
 
-  // Rule 1 against the enabled paths of one other adapter a cycle
+  // Rule 1 against the enabled paths of one adapter a cycle, this one
+  // included, where only the candidate's own path may hold its HopID
   always_comb begin
-    other_hopid = 1'b0;
+    active_hopid = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       for (int u = 0; u < STREAMS; u++) begin
         if (current_enable[s] && path_enable[int'(other) * STREAMS + u] &&
-            current_hopid[s] == path_hopid[int'(other) * STREAMS + u])
-          other_hopid = 1'b1;
+            current_hopid[s] == path_hopid[int'(other) * STREAMS + u] &&
+            !(other == current_adapter && u == s))
+          active_hopid = 1'b1;
       end
     end
-    if (other == current_adapter)
-      other_hopid = 1'b0;
   end
 
-  assign check_pass = rule_failed == '0;
+  assign check_pass = !(rule_hopid || rule_change || rule_range || rule_overlap || rule_held);
 
+  // Rule 5 cannot fail, because the candidate has no fields for streams at
+  // or above STREAMS.
   always_comb begin
-    if (rule_failed[1])
+    if (rule_hopid)
       first_rule = 3'd1;
-    else if (rule_failed[2])
+    else if (rule_change)
       first_rule = 3'd2;
-    else if (rule_failed[3])
+    else if (rule_range)
       first_rule = 3'd3;
-    else if (rule_failed[4])
+    else if (rule_overlap)
       first_rule = 3'd4;
+    else if (rule_held)
+      first_rule = 3'd6;
     else
       first_rule = 3'd0;
   end
@@ -221,7 +247,11 @@ module cfg_engine
       other        <= '0;
       slot         <= '0;
       delay        <= '0;
-      rule_failed  <= '0;
+      rule_hopid   <= 1'b0;
+      rule_change  <= 1'b0;
+      rule_range   <= 1'b0;
+      rule_overlap <= 1'b0;
+      rule_held    <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -244,14 +274,18 @@ module cfg_engine
         end
 
         CHECK_LOCAL: begin
-          rule_failed <= {slot_overlap, slot_range, hopid_changed, duplicate_hopid};
-          other       <= '0;
-          state       <= CHECK_OTHERS;
+          rule_hopid   <= duplicate_hopid;
+          rule_change  <= hopid_changed;
+          rule_range   <= slot_range;
+          rule_overlap <= slot_overlap;
+          rule_held    <= words_held;
+          other        <= '0;
+          state        <= CHECK_OTHERS;
         end
 
         CHECK_OTHERS: begin
-          rule_failed[1] <= rule_failed[1] || other_hopid;
-          other          <= other + 1'b1;
+          rule_hopid <= rule_hopid || active_hopid;
+          other      <= other + 1'b1;
           if (other == 2'(ADAPTERS - 1))
             state <= DECIDE;
         end
@@ -269,11 +303,11 @@ module cfg_engine
         WRITE_SLOTS: begin
           slot <= slot + 1'b1;
           if (slot == 2'(STREAMS - 1))
-            state <= current_clear ? WRITE_CLEAR : PULSE_APPLY;
+            state <= PULSE_APPLY;
         end
 
         WRITE_CLEAR: begin
-          state <= (current_apply && check_pass) ? PULSE_APPLY : FINISH;
+          state <= FINISH;
         end
 
         PULSE_APPLY: begin
@@ -285,7 +319,7 @@ module cfg_engine
           if (delay != POLL_DELAY)
             delay <= delay + 1'b1;
           else if (!pending && withdraw_idle)
-            state <= FINISH;
+            state <= current_clear ? WRITE_CLEAR : FINISH;
         end
 
         READ_STATUS: begin
@@ -325,9 +359,11 @@ module cfg_engine
       result_data <= status_data[current_adapter];
   end
 
-  // Path table, changed at one edge by a passing apply
+  // Path table, changed at one edge by a passing apply. An entry is known
+  // from the first apply that enables it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      path_known       <= '0;
       path_enable      <= '0;
       withdraw_request <= '0;
     end else begin
@@ -336,12 +372,16 @@ module cfg_engine
         for (int s = 0; s < STREAMS; s++) begin
           path_enable[int'(current_adapter) * STREAMS + s]      <= current_enable[s];
           withdraw_request[int'(current_adapter) * STREAMS + s] <= own_enable[s] && !current_enable[s];
+          if (current_enable[s])
+            path_known[int'(current_adapter) * STREAMS + s] <= 1'b1;
         end
       end
     end
   end
 
-  // A disabled path keeps its HopID until the withdrawal has been sent
+  // A disabled path keeps the HopID it had while enabled, so that words the
+  // router sends before it samples the withdrawal still match and drop
+  // silently. Only an apply that enables the path loads a new one.
   always_ff @(posedge clk) begin
     if (state == DECIDE && check_pass) begin
       for (int s = 0; s < STREAMS; s++) begin

@@ -61,9 +61,10 @@ module dpoa_top
 
   // Link path
   logic [PATHS-1:0][HOPID_W-1:0]     path_hopid;
+  logic [PATHS-1:0]                  path_known;
   logic [PATHS-1:0]                  path_enable;
   logic [PATHS-1:0]                  path_has_credit;
-  logic [PATHS-1:0]                  path_withdrawn;
+  logic [PATHS-1:0]                  path_held;
   logic [PATHS-1:0]                  path_steer;
   logic [ADAPTERS-1:0][STREAMS-1:0]  path_free;
   logic [PATHS-1:0]                  withdraw_request;
@@ -164,10 +165,13 @@ module dpoa_top
     .lnk_rx_hopid    (lnk_rx_hdr[HOPID_W-1:0]),
     .lnk_rx_data     (lnk_rx_data),
     .path_hopid      (path_hopid),
+    .path_known      (path_known),
     .path_enable     (path_enable),
     .path_has_credit (path_has_credit),
-    .path_withdrawn  (path_withdrawn),
     .path_steer      (path_steer),
+    .lnk_crd_valid   (lnk_crd_valid),
+    .lnk_crd_clear   (lnk_crd_clear),
+    .lnk_crd_hopid   (lnk_crd_hopid),
     .steer_valid     (steer_valid),
     .steer_stream    (steer_stream),
     .steer_data      (steer_data),
@@ -176,9 +180,10 @@ module dpoa_top
     .top_errors      (top_errors)
   );
 
+  // The model is held in reset as long as the ready flop, so that a partition
+  // still freeing words never reaches the fresh counters
   credit_return u_credit_return (
     .clk              (clk),
-    .rst_n            (core_rst_n),
     .link_hold        (link_hold),
     .path_hopid       (path_hopid),
     .path_enable      (path_enable),
@@ -187,7 +192,7 @@ module dpoa_top
     .path_steer       (path_steer),
     .path_free        (path_free),
     .path_has_credit  (path_has_credit),
-    .path_withdrawn   (path_withdrawn),
+    .path_held        (path_held),
     .lnk_crd_valid    (lnk_crd_valid),
     .lnk_crd_hopid    (lnk_crd_hopid),
     .lnk_crd_count    (lnk_crd_count),
@@ -222,6 +227,7 @@ module dpoa_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .core_ready        (lnk_rx_ready),
+    .view_in_reset     (core_in_reset),
     .command_request   (command_request),
     .command_ack       (command_ack),
     .command_busy      (command_busy),
@@ -241,9 +247,11 @@ module dpoa_top
     .result_rule       (engine_rule),
     .result_data       (engine_data),
     .path_hopid        (path_hopid),
+    .path_known        (path_known),
     .path_enable       (path_enable),
     .withdraw_request  (withdraw_request),
     .withdraw_idle     (withdraw_idle),
+    .path_held         (path_held),
     .clear_errors      (clear_errors),
     .drop_count        (drop_count),
     .top_errors        (top_errors),

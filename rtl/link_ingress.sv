@@ -18,10 +18,15 @@ module link_ingress
 
   // Path table and credit model
   input  logic [PATHS-1:0][HOPID_W-1:0]   path_hopid,
+  input  logic [PATHS-1:0]                path_known,
   input  logic [PATHS-1:0]                path_enable,
   input  logic [PATHS-1:0]                path_has_credit,
-  input  logic [PATHS-1:0]                path_withdrawn,
   output logic [PATHS-1:0]                path_steer,
+
+  // Credit port as the router samples it
+  input  logic                            lnk_crd_valid,
+  input  logic                            lnk_crd_clear,
+  input  logic [HOPID_W-1:0]              lnk_crd_hopid,
 
   // Toward the spine stations
   output logic [ADAPTERS-1:0]             steer_valid,
@@ -42,9 +47,12 @@ module link_ingress
 
   logic                packet_open;
   logic [PATHS-1:0]    packet_path;
-  logic [PATHS-1:0]    withdrawn;
+  logic [HOPID_W-1:0]  packet_hopid;
+  logic                withdrawn;
+  logic [HOPID_W-1:0]  withdrawn_hopid;
   logic                next_open;
   logic [PATHS-1:0]    next_path;
+  logic [HOPID_W-1:0]  next_hopid;
 
   logic [PATHS-1:0]    hopid_match;
   logic [PATHS-1:0]    word_path;
@@ -83,27 +91,30 @@ module link_ingress
     end
   end
 
-  // HopID lookup
+  // HopID lookup over every path entry, disabled ones included
   always_comb begin
     for (int p = 0; p < PATHS; p++)
-      hopid_match[p] = path_enable[p] && (path_hopid[p] == word_hopid);
+      hopid_match[p] = path_known[p] && (path_hopid[p] == word_hopid);
   end
 
-  // Steer or drop
-  assign word_path    = word_sop ? hopid_match : packet_path;
+  // Steer or drop. A packet that matched only a disabled path, or whose path
+  // was disabled after it started, is dropped without a sticky.
+  assign word_path    = word_sop ? (hopid_match & path_enable) : packet_path;
   assign path_steer   = {PATHS{word_valid}} & word_path & path_enable & path_has_credit;
   assign no_packet    = !word_sop && !packet_open;
-  assign unknown_word = word_sop ? (hopid_match == '0) : (packet_open && packet_path == '0);
+  assign unknown_word = word_sop && (hopid_match == '0);
   assign overrun_word = (word_path & path_enable & ~path_has_credit) != '0;
   assign dropped      = word_valid && (path_steer == '0);
 
   // Open packet
   always_comb begin
-    next_open = packet_open;
-    next_path = packet_path;
+    next_open  = packet_open;
+    next_path  = packet_path;
+    next_hopid = packet_hopid;
     if (word_valid && word_sop) begin
-      next_open = !word_eop;
-      next_path = word_eop ? '0 : hopid_match;
+      next_open  = !word_eop;
+      next_path  = word_eop ? '0 : hopid_match & path_enable;
+      next_hopid = word_hopid;
     end else if (word_valid && word_eop) begin
       next_open = 1'b0;
       next_path = '0;
@@ -111,7 +122,7 @@ module link_ingress
 
     // A withdrawal sampled by the router at the last edge closes the packet
     // only now, after the word that the router sent at that same edge.
-    if ((next_path & withdrawn) != '0) begin
+    if (withdrawn && next_hopid == withdrawn_hopid) begin
       next_open = 1'b0;
       next_path = '0;
     end
@@ -121,12 +132,17 @@ module link_ingress
     if (!rst_n) begin
       packet_open <= 1'b0;
       packet_path <= '0;
-      withdrawn   <= '0;
+      withdrawn   <= 1'b0;
     end else begin
       packet_open <= next_open;
       packet_path <= next_path;
-      withdrawn   <= path_withdrawn;
+      withdrawn   <= lnk_crd_valid && lnk_crd_clear;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    packet_hopid    <= next_hopid;
+    withdrawn_hopid <= lnk_crd_hopid;
   end
 
   // Spine steer
