@@ -156,8 +156,10 @@ applies back-pressure, because credits bound every buffer.
 ----------------------
 
 A path is one stream of one adapter, numbered ``p = STREAMS * adapter +
-stream``. Each path has an 11-bit HopID and an enable in the path table. At a
-start-of-packet word the HopID is compared with every path. The packet is
+stream``. Each path has an 11-bit HopID, an enable and a known bit in the
+path table. The known bit is set when the path is first enabled after a core
+reset, so a path that was never enabled matches nothing. At a
+start-of-packet word the HopID is compared with every known path. The packet is
 steered to the path that is enabled and matches. If no enabled path matches,
 the packet is dropped. The following words of the packet take the decision of
 its first word.
