@@ -311,6 +311,7 @@ class Top:
         self.adapters = [Adapter(self.streams) for _ in range(ADAPTERS)]
         self.enabled = [False] * paths
         self.hopid = [0] * paths
+        self.known = [False] * paths
         self.credits = [0] * paths
         self.held = [0] * paths
         self.withdrawals = deque()
@@ -432,7 +433,8 @@ class Top:
             self.packet_open = True
             self.packet_hopid = hopid
             self.packet_path = None
-            matches = [path for path in range(self.paths) if self.hopid[path] == hopid]
+            matches = [path for path in range(self.paths)
+                       if self.known[path] and self.hopid[path] == hopid]
             for path in matches:
                 if self.enabled[path]:
                     self.packet_path = path
@@ -516,8 +518,11 @@ class Top:
             if self.enabled[path] and not enable:
                 self.withdrawals.append((path, self.hopid[path]))
                 self.credits[path] = 0
+            # A disabled path keeps the HopID it had while enabled
+            if enable:
+                self.hopid[path] = hopid
+                self.known[path] = True
             self.enabled[path] = enable
-            self.hopid[path] = hopid
 
     def _run_clear(self, adapter):
         yield adapter, dict(cfg_valid=True, cfg_addr=STATUS_CLEAR,

@@ -285,7 +285,9 @@ class Drops(unittest.TestCase):
     def test_silent_drop_of_disabled_path(self):
         top = Top()
         configure(top, 0, [ENABLE | 77, 0, 0, 0], [slot_word(1, 63), 0, 0, 0])
-        configure(top, 1, [5, 0, 0, 0], [0] * 4)
+        # HopID 5 is known to a disabled path only after it was once enabled
+        configure(top, 1, [ENABLE | 5, 0, 0, 0], [0] * 4)
+        configure(top, 1, [0, 0, 0, 0], [0] * 4)
         settle(top)
         for _ in range(20):
             top.step()
@@ -313,6 +315,14 @@ class Drops(unittest.TestCase):
         self.assertEqual(read(top, 0x014), (5, False))
         self.assertEqual(read(top, 0x010), (2 + silent + 3, False))
         self.assertEqual(top.held[0], 0)
+
+    def test_never_enabled_path_matches_nothing(self):
+        top = Top()
+        configure(top, 1, [5, 0, 0, 0], [0] * 4)
+        settle(top)
+        top.step(LinkWord(1, 1, 5, 1))
+        self.assertEqual(read(top, 0x014), (1, False))
+        self.assertEqual(read(top, 0x010), (1, False))
 
 
 # ----------------------------------------------------------------------------
