@@ -73,7 +73,8 @@
   "flow": {
     "config": "flow/dpoa_top/setup.tcl",
     "sdc": [
-      "flow/dpoa_top/func.sdc"
+      "flow/dpoa_top/func.sdc",
+      "flow/dpoa_top/constraints.sdc"
     ]
   },
   "goal": {

@@ -29,7 +29,9 @@ Every clock carries 27 ps of setup and 10 ps of hold uncertainty. Cell and
 net delays are derated by 5% early and late. The register file
 ``fakeregfile_128x64`` has a typical view only, so its cell delays are
 derated by 10% inside the partition. The top has no register file of its
-own. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
+own. The partition view that the top reads is written at the slow corner
+only and serves every corner, so the top derates its cell arcs by 10% as
+well. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
 
 2 Neighbour clock offset
 ========================
@@ -58,14 +60,47 @@ fast       0.60   357 ps                      249 ps
 =========  =====  ==========================  ============================
 
 The role comes from ``SIGNOFF_ROLE``, and an unknown role stops the read.
-Before the clock tree exists the mean arrival is 0, so the full insertion is
-applied. Ideal clocks put the block's registers at 0 and the neighbours' at
-595 ps, which is the real relation at that stage, and link input paths
-therefore show about 130 ps less slack before the tree than after it. A flow
-session with several corners loaded takes the mean arrival of the corner
-named ``slow`` and the slow ratio, which is the larger offset. After the tree
-is built the flow sets ``::clock_tree_built`` and reads the file again, so
-the offset follows the measured arrival.
+A flow session with several corners loaded takes the mean arrival of the
+corner named ``slow`` and the slow ratio, which is the larger offset.
+
+Before the clock tree exists the clocks are ideal and would put every
+register at 0. The planned insertion of the specification is therefore set
+as ideal clock latency on ``clk`` and taken as the mean arrival. The planned
+figures are listed in the following table, at the slow corner.
+
+=================================  ===========  ===========================
+Point                              Latency      Set on
+=================================  ===========  ===========================
+top flops                          460 ps       ``clk`` at the top
+partition clock pins (trunk)       180 ps       ``u_adapter*/clk``
+partition flops, from its pin      280 ps       ``clk`` in the partition
+=================================  ===========  ===========================
+
+The partition views are written before the partition's tree, so their arcs
+already hold the 280 ps. The top therefore gives the partition pins only
+the trunk, and the partition flops sit at 460 ps like the top's own. A pin
+latency would also hold those pins ideal after the tree is built, so the
+top removes it once ``::clock_tree_built`` is 1. The latency on the clock
+itself needs no removal, because a propagated clock ignores it. Ideal
+latency moves the launch and the capture of every port path alike, so only
+the offset changes. It is 595 - 460 = 135 ps at the top and 415 - 280 =
+135 ps on the lanes.
+
+After the tree the flow sets ``::clock_tree_built`` and reads the file
+again, so the offset follows the measured arrival. Sign-off always reads
+with ``::clock_tree_built`` set. Its early run has ideal clocks at 0 and no
+planned latency, so it sees the full insertion, which only widens the
+delays that its checks compare with the limits. The offset that each stage
+sees is listed in the following table, at the slow corner.
+
+=====================================  ==========================  ==========  ==========
+Stage                                  Mean arrival                Top *d*     Lane *e*
+=====================================  ==========================  ==========  ==========
+flow, floorplan to placement, views    planned, 460 ps and 280 ps  135 ps      135 ps
+flow, after the tree                   measured                    595 - mean  415 - mean
+sign-off, early run                    0                           595 ps      415 ps
+sign-off, whole run                    measured, each corner       595 - mean  415 - mean
+=====================================  ==========================  ==========  ==========
 
 3 Top-level port budgets
 ========================
@@ -94,14 +129,28 @@ rst_n, presetn                       none   bounded, Section 5   bounded, Sectio
 -----------------------
 
 Every spine-facing port of ``dpoa_adapter`` is registered on both sides of
-the boundary. The path has 888.9 - 27 = 862 ps after uncertainty. The
-specification allows 80 ps of clock spread between the two registers and 44
-ps of derate on their unshared clock paths, which leaves 738 ps, or 369 ps of
-logic and wire to each side. Each level sees its own half of the spread and
-derate (62 ps) in its own timing, so the other side's share is given as the
-port delay:
+the boundary. Sign-off derates the data path by 5%, so each side's share
+is given both as timed delay, which includes that derate, and as library
+delay. The derivation is given in the following table.
 
-   862 - 369 - 62 = 431 ps
+==================================================  =======
+Item                                                Value
+==================================================  =======
+period less setup uncertainty (888.9 - 27)          862 ps
+clock spread between the two registers              80 ps
+derate on the unshared clock paths                  44 ps
+timed data path, both sides                         738 ps
+timed share of one side (738 / 2)                   369 ps
+library delay of one side (369 / 1.05)              351 ps
+port delay (369 + 62)                               431 ps
+==================================================  =======
+
+Each level sees its own half of the spread and clock derate (62 ps) in its
+own timing, and the timer applies the data path derate to its own logic.
+The port delay is not derated, so it carries the other side's timed share
+and its half of the spread and derate. The partition then keeps 862 - 431 -
+62 = 369 ps of timed delay, which is the 351 ps of logic and wire that the
+specification gives each side.
 
 The spine registers and the partition registers are balanced to the same
 arrival (180 ps of trunk and 280 ps of partition tree against the top's
@@ -116,8 +165,8 @@ ports through a short top wire and a port buffer. Their delay is the top's
 late derate on the 180 ps trunk. Lane hold is set against the PHY clock seen
 from the partition's clock pin, 595 - 180 = 415 ps at the slow corner. The
 lane offset *e* is that figure scaled by the ratio of Section 2, less the
-partition's own mean arrival. The hold buffers therefore sit inside the
-partition, next to the lane registers.
+partition's own mean arrival (Section 2). The hold buffers therefore sit
+inside the partition, next to the lane registers.
 
 4.3 Scan ports
 --------------
@@ -164,6 +213,8 @@ max delay 888.9 ps, clk to pclk, latency ignored    top    the result and busy f
 false path, hold only, between clk and pclk         top    hold has no meaning between asynchronous clocks
 max delay 888.9 ps from rst_n and presetn           top    asynchronous assertion, bounded into ``reset_sync``
 false path, hold only, from rst_n and presetn       top    an asynchronous input has no hold relation
+false path, setup only, from ``scan_in`` (func)     both   ``scan_en`` is 0, so no flop captures its SI pin
+false path, setup only, to ``scan_out`` (func)      both   the tester reads ``scan_out`` in shift only
 ==================================================  =====  ====================================================
 
 There are no clock groups and no full false paths. Each bound is one clk
@@ -197,3 +248,23 @@ The scan ports stand in the RTL with their outputs tied low. Flops are
 swapped and chains stitched after placement, so both configurations list
 ``scan_in*`` and ``scan_out*`` as inserted at layout, with ``scan_en`` held at
 0 (and ``test_mode`` at 0 at the top) for the functional comparison.
+
+The flow reads the common file without a mode file, so ``scan_en`` and
+``test_mode`` are free and every test port is timed at the function clock.
+``scan_en`` then reaches about 1,600 SE pins within one 888.9 ps period,
+which cannot be met and is never required. The flow therefore adds its own
+setup-only false paths from ``scan_en``, ``test_mode`` and ``scan_in`` and to
+``scan_out``, and keeps their hold checks.
+
+The constraints file carries the sound part of this for sign-off. In
+function mode ``scan_in`` and ``scan_out`` lose their setup check
+(Section 5), since no flop captures SI with ``scan_en`` at 0 and the tester
+reads ``scan_out`` only in shift. Both exceptions match paths in function
+mode, and shift still holds the ports to their budgets. Without them,
+function mode would hold ``scan_out`` to 635 ps from the last flop of a
+chain across the partition, which is no requirement of the design.
+
+The file carries no exception on ``scan_en`` or ``test_mode``. Case analysis
+holds both in each sign-off mode, so such an exception would match no path
+and fail the exception check. These two belong to the flow's reading of the
+two modes at once, which sign-off never makes.

@@ -5,7 +5,7 @@ include = "signoff/dpoa_adapter.limits.toml"
 design  = "designs/dpoa_adapter.json"
 
 [files]
-synth = "build/dpoa_adapter/synth.v"
+synth = "build/dpoa_adapter/1_synth.v"
 odb   = "build/dpoa_adapter/final.odb"
 gds   = "build/dpoa_adapter/final.gds"
 
@@ -36,7 +36,8 @@ sdc  = ["flow/dpoa_adapter/shift.sdc", "flow/dpoa_adapter/constraints.sdc"]
 # Port budgets
 # ============================================================================
 
-# Registered boundary to the spine: 431 ps each side
+# Registered boundary to the spine: the spine side's 351 ps share, derated,
+# and its half of the clock spread and clock derate
 [[timing.port]]
 name     = ["rst_n", "in_*", "cfg_*", "sts_addr"]
 modes    = ["func"]

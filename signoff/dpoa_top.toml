@@ -9,7 +9,7 @@ design  = "design.json"
 adapter_views = "build/dpoa_adapter"
 
 [files]
-synth = "build/dpoa_top/synth.v"
+synth = "build/dpoa_top/1_synth.v"
 odb   = "build/dpoa_top/final.odb"
 gds   = "build/dpoa_top/final.gds"
 
@@ -17,12 +17,13 @@ gds   = "build/dpoa_top/final.gds"
 # Macros
 # ============================================================================
 
-# Hardened partition, placed four times
+# Hardened partition, placed four times. The flow writes one view, at the
+# slow corner, which stands for every corner until it writes one a corner.
 [[macro]]
 name = "dpoa_adapter"
 lef  = "$adapter_views/dpoa_adapter.lef"
 gds  = "$adapter_views/final.gds"
-lib  = { slow = "$adapter_views/dpoa_adapter_slow.lib", typical = "$adapter_views/dpoa_adapter_typical.lib", fast = "$adapter_views/dpoa_adapter_fast.lib" }
+lib  = { slow = "$adapter_views/dpoa_adapter.lib", typical = "$adapter_views/dpoa_adapter.lib", fast = "$adapter_views/dpoa_adapter.lib" }
 
 # Register file inside the partitions, with its one typical view
 [[macro]]

@@ -38,26 +38,40 @@ set_load 5 [all_outputs]
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
 
-# The PHY adapters capture the lanes 595 ps after the clock source at the
-# slow corner, and the top trunk spends a planned 180 ps of that before clk.
-# Lane output hold is set against the remaining 415 ps, scaled to the corner
-# and less the mean arrival here. Before the tree that arrival is 0, so the
-# full 415 ps applies. A session with several corners takes the slow figure,
-# which is the larger one. The offset never goes below 0, so it only tightens.
+# Corner role, for the scaled insertions below
 set corner_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} { set corner_role $::env(SIGNOFF_ROLE) }
 set insertion_scale [dict get {slow 1.00 typical 0.75 fast 0.60} $corner_role]
-set phy_offset [expr {max(0.0, 415.0 * $insertion_scale - [mean_clock_arrival clk slow])}]
+
+# Before the tree the clock is ideal, so the planned 280 ps of the
+# partition's tree is set as its latency and taken as the mean arrival. The
+# partition views are written from this state, so they carry that latency
+# behind the clock pin. Once the tree is built the measured mean is used.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set mean_arrival [mean_clock_arrival clk slow]
+} else {
+    set mean_arrival [expr {280.0 * $insertion_scale}]
+    set_clock_latency $mean_arrival [get_clocks clk]
+}
+set outside [at_mean_arrival clk]
+
+# The PHY adapters capture the lanes 595 ps after the clock source at the
+# slow corner, 415 ps after this partition's clock pin behind the 180 ps
+# trunk. Lane output hold is set against that figure, scaled to the corner
+# and less the mean arrival, so 135 ps before the tree at the slow corner.
+# A session with several corners takes the slow figure, which is the larger
+# one. The offset never goes below 0, so it only tightens.
+set phy_offset [expr {max(0.0, 415.0 * $insertion_scale - $mean_arrival)}]
 
 # ============================================================================
 # Port budgets
 # ============================================================================
 
-# Spine ports: 431 ps each side of the registered boundary. Lanes: the top's
-# 360 ps plus 40 ps of top wire and port buffer. Scan: the top's 400 ps, its
-# 135 ps offset and 100 ps of route from the south edge.
+# Spine ports: the spine side's 351 ps share, 369 ps once derated, and its
+# 62 ps of clock spread and clock derate. Lanes: the top's 360 ps plus 40 ps
+# of top wire and port buffer. Scan: the top's 400 ps, its 135 ps offset and
+# 100 ps of route from the south edge.
 set spine_budget 431
 set lane_budget  400
 set scan_budget  635
@@ -88,3 +102,15 @@ set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0            $scan_outputs
+
+# ============================================================================
+# Scan data in function mode
+# ============================================================================
+
+# Setup only, hold is kept. Both ports are held to their budgets in shift.
+if {$timing_mode eq "func"} {
+    # scan_en is 0 in function mode, so no flop captures scan_in on SI
+    set_false_path -setup -from [get_ports scan_in*]
+    # scan_out is read by the tester in shift only
+    set_false_path -setup -to [get_ports scan_out*]
+}

@@ -25,6 +25,11 @@ set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# The partition view is written at the slow corner only and serves every
+# corner, so its arcs carry 10% like any single-view macro
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */dpoa_adapter]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */dpoa_adapter]
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================
@@ -37,20 +42,35 @@ set_load 5 [all_outputs]
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+
+# Corner role, for the scaled insertions below
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} { set corner_role $::env(SIGNOFF_ROLE) }
+set insertion_scale [dict get {slow 1.00 typical 0.75 fast 0.60} $corner_role]
+
+# Before the tree the clocks are ideal, so clk takes the planned insertion
+# as latency: 460 ps at the top's flops, which is also the mean arrival, and
+# the 180 ps trunk at each partition's clock pin, whose view already carries
+# the partition's own 280 ps. A pin latency would hold the partition pins
+# ideal after the tree as well, so it is removed once the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency [get_pins u_adapter*/clk]
+    set mean_arrival [mean_clock_arrival clk slow]
+} else {
+    set mean_arrival [expr {460.0 * $insertion_scale}]
+    set_clock_latency $mean_arrival [get_clocks clk]
+    set_clock_latency [expr {180.0 * $insertion_scale}] [get_pins u_adapter*/clk]
+}
 set outside     [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # The router core and the PHY adapters are clocked 595 ps after the source
 # at the slow corner. Every clk port budget moves by that insertion, scaled
 # to the corner, less the mean arrival here: input maximum delays grow by it
-# and output minimum delays fall by it. Before the tree that arrival is 0,
-# so the full 595 ps applies. A session with several corners takes the slow
-# figure, which is the larger one. The offset never goes below 0, so it only
-# tightens.
-set corner_role slow
-if {[info exists ::env(SIGNOFF_ROLE)]} { set corner_role $::env(SIGNOFF_ROLE) }
-set insertion_scale [dict get {slow 1.00 typical 0.75 fast 0.60} $corner_role]
-set neighbour_offset [expr {max(0.0, 595.0 * $insertion_scale - [mean_clock_arrival clk slow])}]
+# and output minimum delays fall by it, 135 ps before the tree at the slow
+# corner. A session with several corners takes the slow figure, which is
+# the larger one. The offset never goes below 0, so it only tightens.
+set neighbour_offset [expr {max(0.0, 595.0 * $insertion_scale - $mean_arrival)}]
 
 # ============================================================================
 # Port budgets
@@ -112,6 +132,18 @@ set_input_delay  {*}$apb_outside -max $test_budget $pclk_scan_inputs
 set_input_delay  {*}$apb_outside -min 0            $pclk_scan_inputs
 set_output_delay {*}$apb_outside -max $test_budget $pclk_scan_outputs
 set_output_delay {*}$apb_outside -min 0            $pclk_scan_outputs
+
+# ============================================================================
+# Scan data in function mode
+# ============================================================================
+
+# Setup only, hold is kept. Both ports are held to their budgets in shift.
+if {$timing_mode eq "func"} {
+    # scan_en is 0 in function mode, so no flop captures scan_in on SI
+    set_false_path -setup -from [get_ports scan_in*]
+    # scan_out is read by the tester in shift only
+    set_false_path -setup -to [get_ports scan_out*]
+}
 
 # ============================================================================
 # Crossings and asynchronous resets
