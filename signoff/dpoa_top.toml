@@ -74,6 +74,12 @@ scheme = "synchroniser"
 from   = ["u_cfg_engine.command_ack", "u_cfg_engine.command_busy"]
 reason = "acknowledge of the four-phase handshake and the engine's busy level"
 
+# The pclk side's view of the core reset, back into the clk domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset.core_in_reset"]
+reason = "a level that holds for at least one pclk cycle; the engine takes requests only after it has seen the view assert and release"
+
 # Command fields into the clk domain
 [[crossing]]
 scheme = "qualified"
