@@ -52,6 +52,7 @@
   "bench": {
     "top": "dpoa_top_tb",
     "files": [
+      "tb/lane_receiver.sv",
       "tb/dpoa_top_tb.sv"
     ],
     "inc": [],
@@ -60,7 +61,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reconfig",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

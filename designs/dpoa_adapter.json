@@ -40,6 +40,7 @@
       "rtl/cfg_cdc.sv",
       "rtl/cfg_engine.sv",
       "rtl/dpoa_top.sv",
+      "tb/lane_receiver.sv",
       "tb/dpoa_top_tb.sv"
     ],
     "inc": [],
@@ -49,7 +50,16 @@
     "seconds": 40,
     "instance": "dut.u_adapter0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reconfig",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
