@@ -26,6 +26,7 @@ adapter-place-2     partition   detailed placement  +92.4      0            --  
 top-place-2         top         detailed placement  -3.8       -3.8         --    --        --     84.4% [1]_   ``top-place-1.rst``
 adapter-mutants-1   partition   mutants             --         --           --    --        --     --           ``adapter-mutants-1.rst``
 checks-1            both        placement           --         --           --    --        --     --           ``checks-1.rst``
+ci-1                both        bench and mutants   --         --           --    --        --     --           ``ci-1.rst``
 ==================  ==========  ==================  =========  ===========  ====  ========  =====  ===========  ========================
 
 .. [1] The top's figure counts the four partitions inside its core.

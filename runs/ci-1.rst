@@ -1,0 +1,33 @@
+..
+   ===========================================================================
+   ci-1.rst : first CI run on a clean clone, bench and mutants
+   ===========================================================================
+
+====
+ci-1
+====
+
+The CI steps ``signoff run signoff/dpoa_top.toml --only lock,design,bench,mutants``
+and the same for ``dpoa_adapter`` passed both mutant bars on the ten-run
+testbench (bench 196 s, top mutants 312 s, partition mutants 230 s on a clean
+clone). The figures were ``bench_link_gbps`` = 143.98 and
+``bench_latency_cycles`` = 13 at both levels.
+
+The top's draw left the survivors in the following table, each with the
+test that it needs. The partition's survivors are those of
+adapter-mutants-1.
+
+======  ===========================================  ================================================
+Mutant  Change                                       Test that would catch it
+======  ===========================================  ================================================
+6       ``status_clear[3]`` stuck at 0 in adapter 2  a sticky of stream 3 cleared by ``clear_status``
+7, 25   the full-buffer drop condition changed       a router overrun that reaches a full partition
+                                                     buffer, which the top's own overrun drop hides
+31      a bit of an applied copy's count stuck at 1  a re-send after a core reset with that count bit
+                                                     0, read back through ``ACTIVE_SLOTS``
+93      ``write`` stuck at 1 in ``full_next``        a stream buffer filled to exactly 128 words
+104     the visit of path 13 ignored for             a return to path 13 while its words are being
+        ``credits_returned_spent``                   freed
+105     a bank write enable stuck at 1               a write to another register of adapter 1, then a
+                                                     read of its PATH and SLOTS
+======  ===========================================  ================================================

@@ -34,8 +34,8 @@ Each figure names the run that made it; runs are recorded in `runs/`.
 | APB input and output delay | 5 ns | in the constraints | `doc/constraints.rst` |
 | SLVT share | <= 35% of cells | 0% at both levels (LVT and RVT only) | checks-1 |
 | Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | not measured | -- |
-| Sustained link throughput | >= 143 Gb/s | see the bench runs | bench |
-| Empty-buffer latency, link to last lane symbol | <= 15 cycles | see the bench runs | bench |
+| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | ci-1 |
+| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | ci-1 |
 | Size | about 109,000 cells, 32 macros | 54,549 cells (4 x 9,660 + 15,909), 32 macros | synth-1 |
 | Flat timing across both levels | met | not run (needs routed views) | -- |
 
