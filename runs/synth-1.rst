@@ -35,3 +35,15 @@ engine and the credit model. Nothing was added or removed to move the count.
 
 The partition outline was derived from this run (specification, Section
 7.5): 126.576 x 60.48 um, and a top die of 276.912 x 144.72 um.
+
+The same script also elaborates the top and runs the testbench's ``idle``
+and ``workload`` runs at each value. At ``STREAMS`` = 2 both pass. At
+``STREAMS`` = 3 ``idle`` passes and ``workload`` fails at edge 1658::
+
+   BENCH FAIL adapter 1 stream 0 sent d300000aaf9c6d2a98442ea2651ebaf6 where 00000000000000000000000000000000 was next
+
+The word is path 3's own (the bench writes the path into bits [123:120]),
+and the bench's expected entry is all zeros, so the bench's record of the
+accepted link data is the first suspect. It is not yet proven, and the miss
+stands in ``signoff/pending`` as ``streams_check_3_workload``.
+

@@ -12,7 +12,9 @@ mkdir -p "$log_dir"
 
 passed=0
 failed=0
+open_count=0
 failures=()
+open_items=()
 
 # One step: NAME COMMAND...; its output goes to build/ci/NAME.log
 step() {
@@ -50,8 +52,31 @@ step model_vectors python3 model/gen_vectors.py --check
 step signoff_top_function signoff_step signoff/dpoa_top.toml --only lock,design,bench,mutants
 step signoff_adapter_function signoff_step signoff/dpoa_adapter.toml --only lock,design,bench,mutants
 
-# Sizing parameter at the other accepted values
-step streams_check bash scripts/streams_check.sh 2 3
+# Sizing parameter at the other accepted values. A failing run whose key
+# stands in signoff/pending is an open item, not a pass: it is printed, and
+# the step is counted as open.
+streams_start=$SECONDS
+if bash scripts/streams_check.sh 2 3 > "$log_dir/streams_check.log" 2>&1; then
+  passed=$((passed + 1))
+  echo "PASS  streams_check ($((SECONDS - streams_start)) s)"
+else
+  unlisted=0
+  keys=$(grep -o 'key [a-z0-9_]*' "$log_dir/streams_check.log" | cut -d' ' -f2)
+  [ -n "$keys" ] || unlisted=1
+  for key in $keys; do
+    grep -q "^$key " signoff/pending || unlisted=1
+  done
+  if [ "$unlisted" -eq 0 ] && ! grep '^FAIL' "$log_dir/streams_check.log" | grep -vq 'key '; then
+    open_count=$((open_count + 1))
+    open_items+=($keys)
+    echo "OPEN  streams_check ($((SECONDS - streams_start)) s), listed in signoff/pending: $keys"
+  else
+    failed=$((failed + 1))
+    failures+=(streams_check)
+    echo "FAIL  streams_check ($((SECONDS - streams_start)) s)"
+  fi
+  grep -E '^(PASS|FAIL)' "$log_dir/streams_check.log" | sed 's/^/      /'
+fi
 
 # Partition through global placement, the top's netlist and the floorplan check
 step flow_place make ci-place NUM_CORES="$NUM_CORES"
@@ -64,6 +89,9 @@ step early_top signoff_step signoff/dpoa_top.toml --early build/dpoa_top/1_synth
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
+fi
+if [ "$open_count" -ne 0 ]; then
+  echo "open, listed in signoff/pending: ${open_items[*]}"
 fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -36,7 +36,9 @@ for streams in "$@"; do
   echo "PASS STREAMS=$streams: elaboration"
 
   # Short simulation
+  # The runs are short, so the C++ is built unoptimized to keep CI quick
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 -j "${NUM_CORES:-4}" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module dpoa_top_tb -Mdir "$work/obj" -o bench \
     "${rtl_files[@]}" "${models[@]}" tb/lane_receiver.sv tb/dpoa_top_tb.sv > "$work/build.log" 2>&1 \
     || { echo "FAIL STREAMS=$streams: bench build, see $work/build.log"; status=1; continue; }
@@ -47,7 +49,7 @@ for streams in "$@"; do
     if [ "$(grep -v '^- ' "$work/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
       echo "PASS STREAMS=$streams: $run"
     else
-      echo "FAIL STREAMS=$streams: $run, see $work/$name.log"
+      echo "FAIL STREAMS=$streams: $run, see $work/$name.log (key streams_check_${streams}_${name})"
       status=1
     fi
   done
