@@ -43,6 +43,17 @@ The cell count is about half the plan's, at the largest accepted `STREAMS`
 (4). The reasons are in `runs/synth-1.rst`; nothing was added to reach a
 size.
 
+## Open items
+
+Every check that a whole sign-off run cannot pass before routing stands in
+`signoff/pending` with its reason, together with the project's own
+measurements that are not run yet (flat timing, insertion delay and skew
+across the levels). The testbench's `workload` run fails at `STREAMS` = 3
+(`streams_check_3_workload` in the pending list); the bench's own record of
+the accepted word is the first suspect. Coverage is measured from RTL freeze
+on and is not in CI yet. The mutant survivors and the tests that each needs
+are listed in `runs/ci-1.rst` and `runs/adapter-mutants-1.rst`.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off:
@@ -61,7 +72,10 @@ It runs the reference model's tests and vector check, the testbench and
 mutants at both levels through `signoff run ... --only lock,design,bench,mutants`,
 the `STREAMS` check at 2 and 3, the flow through global placement of the
 partition with the floorplan check, and `signoff run --early` on both levels.
-It ends with a line `ci: N passed, M failed`.
+It ends with a line `ci: N passed, M failed`. A run of one of the project's
+own checks that fails and stands in `signoff/pending` is printed as open and
+counted neither as passed nor as failed. On a clean clone it took 29 minutes
+with 4 threads (run ci-1).
 
 ## Build
 
