@@ -31,3 +31,11 @@ Mutant  Change                                       Test that would catch it
 105     a bank write enable stuck at 1               a write to another register of adapter 1, then a
                                                      read of its PATH and SLOTS
 ======  ===========================================  ================================================
+
+A second run on a clean clone (ci-2), after the ``STREAMS`` check was built
+unoptimized, passed every step in 16 min 52 s with 4 threads, with the
+``STREAMS`` = 3 workload miss printed as open from the pending list::
+
+   open, listed in signoff/pending: streams_check_3_workload
+   ci: 8 passed, 0 failed
+

@@ -27,6 +27,7 @@ top-place-2         top         detailed placement  -3.8       -3.8         --  
 adapter-mutants-1   partition   mutants             --         --           --    --        --     --           ``adapter-mutants-1.rst``
 checks-1            both        placement           --         --           --    --        --     --           ``checks-1.rst``
 ci-1                both        bench and mutants   --         --           --    --        --     --           ``ci-1.rst``
+ci-2                both        CI, clean clone     --         --           --    --        --     --           ``ci-1.rst``
 ==================  ==========  ==================  =========  ===========  ====  ========  =====  ===========  ========================
 
 .. [1] The top's figure counts the four partitions inside its core.

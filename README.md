@@ -74,8 +74,8 @@ the `STREAMS` check at 2 and 3, the flow through global placement of the
 partition with the floorplan check, and `signoff run --early` on both levels.
 It ends with a line `ci: N passed, M failed`. A run of one of the project's
 own checks that fails and stands in `signoff/pending` is printed as open and
-counted neither as passed nor as failed. On a clean clone it took 29 minutes
-with 4 threads (run ci-1).
+counted neither as passed nor as failed. On a clean clone it took 17 minutes
+with 4 threads (run ci-2).
 
 ## Build
 
