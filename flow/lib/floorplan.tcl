@@ -8,7 +8,7 @@ source $flow_lib/scan.tcl
 suppress_message PPL 70
 
 # ---------------------------------------------------------------------------
-# Helpers for the block floorplan scripts
+# Procedures shared by the block floorplan scripts
 # ---------------------------------------------------------------------------
 proc microns {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
