@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD     := build
+BUILD     ?= build
 RTL_DIR   ?= rtl
 RTL_FILES ?= $(RTL_DIR)/dpoa_pkg.sv \
              $(sort $(filter-out $(RTL_DIR)/dpoa_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
@@ -17,9 +17,12 @@ SDC_dpoa_top     ?= flow/dpoa_top/constraints.sdc
 STAGE    := flow/lib/stage.sh
 SESSION  := flow/lib/platform.tcl flow/lib/session.tcl
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-PARTITION_VIEWS := $(BUILD)/dpoa_adapter/dpoa_adapter.lef $(BUILD)/dpoa_adapter/dpoa_adapter.lib
+ADAPTER_VIEWS   := $(BUILD)/dpoa_adapter/views
+VIEW_CORNERS    := slow typical fast
+PARTITION_VIEWS := $(ADAPTER_VIEWS)/dpoa_adapter.lef $(ADAPTER_VIEWS)/final.gds \
+                   $(foreach corner,$(VIEW_CORNERS),$(ADAPTER_VIEWS)/dpoa_adapter_$(corner).lib)
 
-.PHONY: all adapter top ci-place check images clean-dpoa_adapter clean-dpoa_top
+.PHONY: all adapter top views signoff measure ci-place check images clean-dpoa_adapter clean-dpoa_top
 
 all: adapter top
 
@@ -31,8 +34,10 @@ $(1)_OUT   := $(BUILD)/$(1)
 $(1)_SETUP := flow/$(1)/setup.tcl
 $(1)_ENV   := env BLOCK_DIR=flow/$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) NUM_CORES=$(NUM_CORES)
 $(1)_DEPS  := $$(SESSION) $$($(1)_SETUP) $$(SDC_$(1)) $(2)
+$(1)_BACK  := $$($(1)_DEPS) flow/lib/backend.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) power-$(1) place_global-$(1) place_detail-$(1) clock-$(1)
+.PHONY: synth-$(1) floorplan-$(1) power-$(1) place_global-$(1) place_detail-$(1) clock-$(1) \
+        route_global-$(1) route_detail-$(1) route-$(1) route_eco-$(1) finish-$(1) final-$(1)
 
 synth-$(1):
 	@mkdir -p $$($(1)_OUT)
@@ -63,34 +68,114 @@ place_detail-$(1): place_global-$(1)
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/5_place_detail.log flow/lib/place_detail.tcl
 
 clock-$(1): place_detail-$(1)
-	@$(STAGE) $$($(1)_OUT)/6_clock.hash $$($(1)_OUT)/6_clock.odb \
-	  $$($(1)_OUT)/5_place_detail.odb flow/lib/clock.tcl flow/$(1)/clock.tcl $$($(1)_DEPS) -- \
-	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_clock.log flow/lib/clock.tcl
+	@$(STAGE) $$($(1)_OUT)/6_1_clock.hash $$($(1)_OUT)/6_1_clock.odb \
+	  $$($(1)_OUT)/5_place_detail.odb flow/lib/clock.tcl flow/$(1)/clock.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_1_clock.log flow/lib/clock.tcl
+
+route_global-$(1): clock-$(1)
+	@$(STAGE) $$($(1)_OUT)/6_2_route_global.hash $$($(1)_OUT)/6_2_route_global.odb \
+	  $$($(1)_OUT)/6_1_clock.odb flow/lib/route_global.tcl flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_2_route_global.log flow/lib/route_global.tcl
+
+route_detail-$(1): route_global-$(1)
+	@$(STAGE) $$($(1)_OUT)/6_3_route_detail.hash $$($(1)_OUT)/6_3_route_detail.odb \
+	  $$($(1)_OUT)/6_2_route_global.odb flow/lib/route_detail.tcl flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_3_route_detail.log flow/lib/route_detail.tcl
+
+route-$(1): route_detail-$(1)
+	@$(STAGE) $$($(1)_OUT)/6_4_route_repair.hash $$($(1)_OUT)/6_4_route_repair.odb \
+	  $$($(1)_OUT)/6_3_route_detail.odb flow/lib/route_repair.tcl flow/lib/extract.tcl \
+	  flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_4_route_repair.log flow/lib/route_repair.tcl
+
+route_eco-$(1): route-$(1)
+	@$(STAGE) $$($(1)_OUT)/6_5_route_eco.hash $$($(1)_OUT)/6_5_route_eco.odb \
+	  $$($(1)_OUT)/6_4_route_repair.odb flow/lib/route_eco.tcl flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_5_route_eco.log flow/lib/route_eco.tcl
+
+finish-$(1): route_eco-$(1)
+	@$(STAGE) $$($(1)_OUT)/6_final.hash $$($(1)_OUT)/6_final.odb \
+	  $$($(1)_OUT)/6_5_route_eco.odb flow/lib/finish.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_final.log flow/lib/finish.tcl
+
+final-$(1): finish-$(1)
+	@$(STAGE) $$($(1)_OUT)/6_final_gds.hash $$($(1)_OUT)/6_final.gds \
+	  $$($(1)_OUT)/6_final.odb flow/lib/gds.tcl flow/lib/gds.py $$($(1)_DEPS) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_final_gds.log flow/lib/gds.tcl
 
 clean-$(1):
-	rm -rf $$($(1)_OUT)/[0-9]_* $$($(1)_OUT)/abstract.* $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1).lib
+	rm -rf $$($(1)_OUT)/[0-9]_* $$($(1)_OUT)/abstract.* $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1).lib \
+	  $$($(1)_OUT)/views
 endef
 
 $(eval $(call block_rules,dpoa_adapter,))
 $(eval $(call block_rules,dpoa_top,$(PARTITION_VIEWS)))
+dpoa_top_ENV += HARD_VIEWS=$(ADAPTER_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Partition views for the top
 # ---------------------------------------------------------------------------
 .PHONY: abstract-dpoa_adapter
 abstract-dpoa_adapter: place_detail-dpoa_adapter
-	@$(STAGE) $(BUILD)/dpoa_adapter/abstract.hash $(BUILD)/dpoa_adapter/dpoa_adapter.lib \
+	@mkdir -p $(BUILD)/dpoa_adapter/abstract
+	@$(STAGE) $(BUILD)/dpoa_adapter/abstract/abstract.hash $(BUILD)/dpoa_adapter/abstract/dpoa_adapter_slow.lib \
 	  $(BUILD)/dpoa_adapter/5_place_detail.odb flow/lib/abstract.tcl $(dpoa_adapter_DEPS) -- \
 	  $(dpoa_adapter_ENV) $(OPENROAD) -log $(BUILD)/dpoa_adapter/abstract.log flow/lib/abstract.tcl
 
-floorplan-dpoa_top: abstract-dpoa_adapter
+floorplan-dpoa_top: views-dpoa_adapter
+
+# Final views, the Liberty files each from a session with one corner
+define view_rules
+.PHONY: views_$(2)-$(1)
+views_$(2)-$(1): final-$(1)
+	@mkdir -p $(BUILD)/$(1)/views
+	@$(STAGE) $(BUILD)/$(1)/views/views_$(2).hash $(BUILD)/$(1)/views/$(1)_$(2).lib \
+	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+	  flow/lib/views_timing.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) VIEW_CORNER=$(2) $(OPENROAD) -log $(BUILD)/$(1)/views/views_$(2).log \
+	  flow/lib/views_timing.tcl
+endef
+
+define block_views
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(1),$(corner))))
+
+.PHONY: views-$(1)
+views-$(1): $(foreach corner,$(VIEW_CORNERS),views_$(corner)-$(1))
+	@$(STAGE) $(BUILD)/$(1)/views/views.hash $(BUILD)/$(1)/views/$(1).lef \
+	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+	  $(BUILD)/$(1)/6_final.gds flow/lib/views.tcl $$($(1)_BACK) -- \
+	  $$($(1)_ENV) $(OPENROAD) -log $(BUILD)/$(1)/views/views.log flow/lib/views.tcl
+endef
+$(eval $(call block_views,dpoa_adapter))
+$(eval $(call block_views,dpoa_top))
 
 # ---------------------------------------------------------------------------
 # Levels, checks and pictures
 # ---------------------------------------------------------------------------
-adapter: place_detail-dpoa_adapter abstract-dpoa_adapter
+adapter: views-dpoa_adapter
 
-top: place_detail-dpoa_top
+top: views-dpoa_top
+
+views: views-dpoa_adapter views-dpoa_top
+
+# Sign-off of both levels, then the measurements that the command leaves
+# out.  Every step runs, and the target fails if any of them did.
+signoff: views
+	@status=0; \
+	signoff run signoff/dpoa_adapter.toml || status=1; \
+	signoff run signoff/dpoa_top.toml || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	exit $$status
+
+measure: views
+	@status=0; \
+	bash scripts/flat_timing.sh || status=1; \
+	bash scripts/clock_tree.sh || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD) || status=1; \
+	python3 scripts/slvt_share.py || status=1; \
+	bash scripts/scan_shift.sh || status=1; \
+	bash scripts/reset_xsim.sh || status=1; \
+	exit $$status
 
 check:
 	python3 scripts/check_floorplan.py $(BUILD)

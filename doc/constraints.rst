@@ -29,9 +29,9 @@ Every clock carries 27 ps of setup and 10 ps of hold uncertainty. Cell and
 net delays are derated by 5% early and late. The register file
 ``fakeregfile_128x64`` has a typical view only, so its cell delays are
 derated by 10% inside the partition. The top has no register file of its
-own. The partition view that the top reads is written at the slow corner
-only and serves every corner, so the top derates its cell arcs by 10% as
-well. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
+own. The top reads a timing view of the routed partition for each corner,
+each written in a session with that corner alone, so the partition's arcs
+carry no derate beyond the 5%. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
 
 2 Neighbour clock offset
 ========================

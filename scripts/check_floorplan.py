@@ -20,7 +20,8 @@ except ImportError:
                            os.path.abspath(__file__)] + sys.argv[1:])
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-STAGES = ["5_place_detail", "4_place_global", "3_power", "2_floorplan"]
+STAGES = ["6_final", "6_4_route_repair", "6_3_route_detail", "6_2_route_global", "6_1_clock",
+          "5_place_detail", "4_place_global", "3_power", "2_floorplan"]
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.03

@@ -84,7 +84,7 @@ step flow_abstract make abstract-dpoa_adapter NUM_CORES="$NUM_CORES"
 
 # Constraints of every level before routing
 step early_adapter signoff_step signoff/dpoa_adapter.toml --early build/dpoa_adapter/4_place_global.odb
-step early_top signoff_step signoff/dpoa_top.toml --early build/dpoa_top/1_synth.v
+step early_top signoff_step signoff/dpoa_top.toml --early build/dpoa_top/1_synth.v -D adapter_views=build/dpoa_adapter/abstract
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -4,26 +4,26 @@
 include = "signoff/dpoa_top.limits.toml"
 design  = "design.json"
 
-# Views of the hardened partition; -D adapter_views=... points at other ones
+# Views of the hardened partition; -D adapter_views=build/dpoa_adapter/abstract
+# points at the placed estimates
 [vars]
-adapter_views = "build/dpoa_adapter"
+adapter_views = "build/dpoa_adapter/views"
 
 [files]
 synth = "build/dpoa_top/1_synth.v"
-odb   = "build/dpoa_top/final.odb"
-gds   = "build/dpoa_top/final.gds"
+odb   = "build/dpoa_top/6_final.odb"
+gds   = "build/dpoa_top/6_final.gds"
 
 # ============================================================================
 # Macros
 # ============================================================================
 
-# Hardened partition, placed four times. The flow writes one view, at the
-# slow corner, which stands for every corner until it writes one a corner.
+# Hardened partition, placed four times, with a Liberty view a corner
 [[macro]]
 name = "dpoa_adapter"
 lef  = "$adapter_views/dpoa_adapter.lef"
 gds  = "$adapter_views/final.gds"
-lib  = { slow = "$adapter_views/dpoa_adapter.lib", typical = "$adapter_views/dpoa_adapter.lib", fast = "$adapter_views/dpoa_adapter.lib" }
+lib  = { slow = "$adapter_views/dpoa_adapter_slow.lib", typical = "$adapter_views/dpoa_adapter_typical.lib", fast = "$adapter_views/dpoa_adapter_fast.lib" }
 
 # Register file inside the partitions, with its one typical view
 [[macro]]
@@ -31,6 +31,32 @@ name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Feed points of the assumed micro-bump array on M9, 40 um apart for each
+# rail: VSS columns at x = 20 + 40i and VDD columns at x = 40 + 40i, rows at
+# y = 20 + 40j, each bump on an M9 strap of its own rail
+[power]
+sources.VDD = [
+  ["M9", 40.0, 20.0], ["M9", 40.0, 60.0], ["M9", 40.0, 100.0], ["M9", 40.0, 140.0],
+  ["M9", 80.0, 20.0], ["M9", 80.0, 60.0], ["M9", 80.0, 100.0], ["M9", 80.0, 140.0],
+  ["M9", 120.0, 20.0], ["M9", 120.0, 60.0], ["M9", 120.0, 100.0], ["M9", 120.0, 140.0],
+  ["M9", 160.0, 20.0], ["M9", 160.0, 60.0], ["M9", 160.0, 100.0], ["M9", 160.0, 140.0],
+  ["M9", 200.0, 20.0], ["M9", 200.0, 60.0], ["M9", 200.0, 100.0], ["M9", 200.0, 140.0],
+  ["M9", 240.0, 20.0], ["M9", 240.0, 60.0], ["M9", 240.0, 100.0], ["M9", 240.0, 140.0],
+]
+sources.VSS = [
+  ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0],
+  ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0],
+  ["M9", 100.0, 20.0], ["M9", 100.0, 60.0], ["M9", 100.0, 100.0], ["M9", 100.0, 140.0],
+  ["M9", 140.0, 20.0], ["M9", 140.0, 60.0], ["M9", 140.0, 100.0], ["M9", 140.0, 140.0],
+  ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0],
+  ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0],
+  ["M9", 260.0, 20.0], ["M9", 260.0, 60.0], ["M9", 260.0, 100.0], ["M9", 260.0, 140.0],
+]
 
 # ============================================================================
 # Modes

@@ -52,6 +52,18 @@ foreach inst [instances_of fakeregfile_128x64] {
   $inst setPlacementStatus FIRM
 }
 
+# Each pin channel keeps rows only in a 1 um strip beside each macro, for
+# its tie cells.  Logic placed deeper in a channel drew nets from the other
+# streams across the macro row, where M2 to M4 are blocked, and global
+# routing overflowed there.
+set strip 1.0
+set x [expr {$core_left + $macro_halo + $macro_w}]
+foreach stream [dict keys $pairs] {
+  cut_rows_inside [expr {$x + $macro_halo + $strip}] $row_y \
+    [expr {$x + $channel - $macro_halo - $strip}] $core_top
+  set x [expr {$x + $channel + 2 * $macro_w}]
+}
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------

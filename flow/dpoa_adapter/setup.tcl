@@ -54,3 +54,12 @@ set scan_tail_exclude {*stage1*}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density 0.62
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Insertion delay in ps from the clock pin at the slow corner, as planned
+# for the balance with the top, and the buffer that pads the root to it
+set clock_port        clk
+set planned_insertion 280.0
+set root_buffer       BUFx4_ASAP7_75t

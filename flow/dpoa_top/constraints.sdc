@@ -25,10 +25,6 @@ set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The partition view is written at the slow corner only and serves every
-# corner, so its arcs carry 10% like any single-view macro
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */dpoa_adapter]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */dpoa_adapter]
 
 # ============================================================================
 # Drivers and loads

@@ -58,3 +58,14 @@ set scan_tail_exclude {*stage1*}
 # The top's cells live in narrow channels between fixed partitions, where a
 # lower target made the placer diverge
 set place_density 0.85
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Insertion delays in ps from the clock pin at the slow corner, as planned:
+# the top's registers, and the trunk to the partitions' clock pins, behind
+# which each partition's own tree adds its 280 ps
+set clock_port        clk
+set planned_insertion 460.0
+set trunk_insertion   180.0
+set root_buffer       BUFx4_ASAP7_75t

@@ -10,14 +10,15 @@ source [file dirname [info script]]/session.tcl
 set handle [open $::env(SDC)]
 set text [read $handle]
 close $handle
-set handle [open $out_dir/abstract.sdc w]
+file mkdir $out_dir/abstract
+set handle [open $out_dir/abstract/abstract.sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
     puts $handle $line
   }
 }
 close $handle
-set ::env(SDC) $out_dir/abstract.sdc
+set ::env(SDC) $out_dir/abstract/abstract.sdc
 
 open_stage 5_place_detail
 
@@ -28,5 +29,12 @@ estimate_parasitics -placement
 
 # Every layer the partition uses is blocked whole, so the top routes over it
 # on M7 only and joins its supply pins on M6
-write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-write_timing_model -library_name ${design}_slow $out_dir/$design.lib
+# The placed view is written at the slow corner and stands for the others
+# until the final views exist
+set views $out_dir/abstract
+file mkdir $views
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_timing_model -library_name ${design}_slow $views/${design}_slow.lib
+foreach other {typical fast} {
+  file copy -force $views/${design}_slow.lib $views/${design}_$other.lib
+}

@@ -79,6 +79,38 @@ proc place_edge_pins {names side start pitch} {
   return $position
 }
 
+# Rows inside a box, given in microns, are cut back to its edges
+proc cut_rows_inside {left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}] \
+    left bottom right top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top ||
+        [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    set count [$row getSiteCount]
+    set orient [$row getOrient]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+
+    set west [expr {($left - $x) / $width}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $width
+    }
+    set first [expr {($right - $x + $width - 1) / $width}]
+    if {$first < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x + $first * $width}] $y $orient \
+        HORIZONTAL [expr {$count - $first}] $width
+    }
+  }
+}
+
 # Centre of the first M4 (in y) or M5 (in x) track at or above a coordinate
 proc pin_track {y} {
   set pitch 0.048

@@ -2,11 +2,11 @@
 # image.py : KLayout rendering of a placed DEF
 # ============================================================================
 # Run as klayout -zz -r image.py -rd def_file=... -rd lefs=A,B -rd out=...
-#   -rd width=... -rd height=...
+#   -rd shown=OUTLINE,M4.PIN -rd width=... -rd height=...
 
 import pya
 
-SHOWN = ("OUTLINE", "M4 ", "M4.PIN", "M5 ", "M6 ", "M6.PIN")
+SHOWN = tuple(name if "." in name or name == "OUTLINE" else name + " " for name in shown.split(","))
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -22,7 +22,7 @@ view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.max_hier()
 
-# Cell outlines, pins, macro blockages and the grid up to M6
+# Only the layers asked for
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

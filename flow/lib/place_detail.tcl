@@ -9,7 +9,9 @@ estimate_parasitics -placement
 
 source $::env(BLOCK_DIR)/eco.tcl
 
-detailed_placement
+# A few cells that global placement leaves in a short row strip must move
+# down past the macros, further than the default of 100 rows
+detailed_placement -max_displacement {500 300}
 optimize_mirroring
 check_placement -verbose
 

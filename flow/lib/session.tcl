@@ -11,6 +11,15 @@ set build_dir [file dirname $out_dir]
 set corner    slow
 set_thread_count $::env(NUM_CORES)
 
+# Hardened blocks' views: the final ones, or the placed estimates that the
+# Makefile names instead
+proc hard_block_views {} {
+  if {[info exists ::env(HARD_VIEWS)]} {
+    return $::env(HARD_VIEWS)
+  }
+  return $::build_dir/[lindex $::hard_blocks 0]/views
+}
+
 proc read_physical_views {} {
   read_lef $::tech_lef
   foreach lef [cell_lefs $::vt_list] {
@@ -20,7 +29,7 @@ proc read_physical_views {} {
     read_lef $::macro_lef($macro)
   }
   foreach block $::hard_blocks {
-    read_lef $::build_dir/$block/$block.lef
+    read_lef [hard_block_views]/$block.lef
   }
 }
 
@@ -34,7 +43,7 @@ proc read_timing_views {} {
     read_liberty $::macro_lib($macro)
   }
   foreach block $::hard_blocks {
-    read_liberty $::build_dir/$block/$block.lib
+    read_liberty [hard_block_views]/${block}_$::corner.lib
   }
 }
 
