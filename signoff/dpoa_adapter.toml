@@ -6,8 +6,8 @@ design  = "designs/dpoa_adapter.json"
 
 [files]
 synth = "build/dpoa_adapter/1_synth.v"
-odb   = "build/dpoa_adapter/final.odb"
-gds   = "build/dpoa_adapter/final.gds"
+odb   = "build/dpoa_adapter/6_final.odb"
+gds   = "build/dpoa_adapter/6_final.gds"
 
 # ============================================================================
 # Macros
@@ -83,3 +83,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement; scan_out is tied low in the RTL until then"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Reserved bits of the configuration word. SHADOW_SLOTS uses [5:0], [13:8]
+# and [22:16], and STATUS_CLEAR the low four bits (the interface notes,
+# Section 4.1).
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[6]", "cfg_data[7]", "cfg_data[14]", "cfg_data[15]", "cfg_data[23]",
+          "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]",
+          "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "reserved bits of the 32-bit configuration word, written as zero by the top"
