@@ -57,6 +57,7 @@
       "+test=apb_reset",
       "+test=reconfig",
       "+test=errors",
+      "+test=full",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -49,8 +49,8 @@ step model_tests python3 -m unittest discover -s model -p 'test_*.py'
 step model_vectors python3 model/gen_vectors.py --check
 
 # Testbench and mutants at both levels
-step signoff_top_function signoff_step signoff/dpoa_top.toml --only lock,design,bench,mutants
-step signoff_adapter_function signoff_step signoff/dpoa_adapter.toml --only lock,design,bench,mutants
+step signoff_top_function signoff_step signoff/dpoa_top.toml --only lock,design,bench,coverage,mutants
+step signoff_adapter_function signoff_step signoff/dpoa_adapter.toml --only lock,design,bench,coverage,mutants
 
 # Sizing parameter at the other accepted values. A failing run whose key
 # stands in signoff/pending is an open item, not a pass: it is printed, and

@@ -4,6 +4,7 @@
 # ============================================================================
 # streams_check.sh N... builds a copy of the RTL with dpoa_pkg::STREAMS = N,
 # lints the top, runs two bench runs on it and synthesizes the partition.
+# STREAMS_BUILD moves the work folders from build/streams.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,7 +12,7 @@ runs=("+test=idle" "+test=workload")
 status=0
 
 for streams in "$@"; do
-  work=build/streams/$streams
+  work=${STREAMS_BUILD:-build/streams}/$streams
   rm -rf "$work"
   mkdir -p "$work/rtl"
   cp rtl/*.sv "$work/rtl/"
