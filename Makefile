@@ -22,7 +22,7 @@ VIEW_CORNERS    := slow typical fast
 PARTITION_VIEWS := $(ADAPTER_VIEWS)/dpoa_adapter.lef $(ADAPTER_VIEWS)/final.gds \
                    $(foreach corner,$(VIEW_CORNERS),$(ADAPTER_VIEWS)/dpoa_adapter_$(corner).lib)
 
-.PHONY: all adapter top views signoff measure ci-place check images clean-dpoa_adapter clean-dpoa_top
+.PHONY: all adapter top views signoff measure flat_timing clock_tree ci-place check images clean-dpoa_adapter clean-dpoa_top
 
 all: adapter top
 
@@ -167,14 +167,23 @@ signoff: views
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
+flat_timing: views
+	bash scripts/flat_timing.sh
+
+clock_tree: views
+	bash scripts/clock_tree.sh
+
 measure: views
 	@status=0; \
 	bash scripts/flat_timing.sh || status=1; \
 	bash scripts/clock_tree.sh || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD) || status=1; \
-	python3 scripts/slvt_share.py || status=1; \
-	bash scripts/scan_shift.sh || status=1; \
-	bash scripts/reset_xsim.sh || status=1; \
+	python3 scripts/slvt_share.py --adapter $(BUILD)/dpoa_adapter/6_final.v \
+	  --top $(BUILD)/dpoa_top/6_final.v || status=1; \
+	bash scripts/scan_shift.sh --adapter $(BUILD)/dpoa_adapter/6_final.v \
+	  --top $(BUILD)/dpoa_top/6_final.v || status=1; \
+	bash scripts/reset_xsim.sh --adapter $(BUILD)/dpoa_adapter/6_final.v \
+	  --top $(BUILD)/dpoa_top/6_final.v || status=1; \
 	exit $$status
 
 check:

@@ -13,21 +13,24 @@ Run records
 Each run that decided something is listed in the following table, with a
 record of its own where it changed the design or the flow. Times are at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
-uncertainty, and clocks are ideal before the tree. Overflow and DRC counts
-need a global and a detailed route, which no run below reached.
+uncertainty, and clocks are ideal before the tree. Hold is the worst of
+the slow and fast corners. Overflow is that of global routing, DRC the
+router's count after detailed routing.
 
-==================  ==========  ==================  =========  ===========  ====  ========  =====  ===========  ========================
-Run                 Level       Stage reached       WNS (ps)   TNS (ps)     Hold  Overflow  DRC    Utilization  Record
-==================  ==========  ==================  =========  ===========  ====  ========  =====  ===========  ========================
-synth-1             both        synthesis           --         --           --    --        --     --           ``synth-1.rst``
-adapter-place-1     partition   detailed placement  +89.9      0            --    --        --     53.0%        ``adapter-place-1.rst``
-top-place-1         top         detailed placement  -340.0     -45,356      --    --        --     84.2% [1]_   ``top-place-1.rst``
-adapter-place-2     partition   detailed placement  +92.4      0            --    --        --     53.0%        ``top-place-1.rst``
-top-place-2         top         detailed placement  -3.8       -3.8         --    --        --     84.4% [1]_   ``top-place-1.rst``
-adapter-mutants-1   partition   mutants             --         --           --    --        --     --           ``adapter-mutants-1.rst``
-checks-1            both        placement           --         --           --    --        --     --           ``checks-1.rst``
-ci-1                both        bench and mutants   --         --           --    --        --     --           ``ci-1.rst``
-ci-2                both        CI, clean clone     --         --           --    --        --     --           ``ci-1.rst``
-==================  ==========  ==================  =========  ===========  ====  ========  =====  ===========  ========================
+=================  =========  ==================  ========  ========  =====  ========  ===  ===========  =========================
+Run                Level      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Utilization  Record
+=================  =========  ==================  ========  ========  =====  ========  ===  ===========  =========================
+synth-1            both       synthesis           --        --        --     --        --   --           ``synth-1.rst``
+adapter-place-1    partition  detailed placement  +89.9     0         --     --        --   53.0%        ``adapter-place-1.rst``
+top-place-1        top        detailed placement  -340.0    -45,356   --     --        --   84.2% [1]_   ``top-place-1.rst``
+adapter-place-2    partition  detailed placement  +92.4     0         --     --        --   53.0%        ``top-place-1.rst``
+top-place-2        top        detailed placement  -3.8      -3.8      --     --        --   84.4% [1]_   ``top-place-1.rst``
+adapter-mutants-1  partition  mutants             --        --        --     --        --   --           ``adapter-mutants-1.rst``
+checks-1           both       placement           --        --        --     --        --   --           ``checks-1.rst``
+ci-1               both       bench and mutants   --        --        --     --        --   --           ``ci-1.rst``
+ci-2               both       CI, clean clone     --        --        --     --        --   --           ``ci-1.rst``
+adapter-signoff-1  partition  whole sign-off      +16.0     0         +12.8  0         0    56.6%        ``adapter-signoff-1.rst``
+adapter-signoff-2  partition  SIGNOFF PASS        +16.0     0         +12.8  0         0    56.6%        ``adapter-signoff-1.rst``
+=================  =========  ==================  ========  ========  =====  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

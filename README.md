@@ -68,8 +68,9 @@ The test command, which CI runs on every landing:
 
     bash scripts/ci.sh
 
-It runs the reference model's tests and vector check, the testbench and
-mutants at both levels through `signoff run ... --only lock,design,bench,mutants`,
+It runs the reference model's tests and vector check, the testbench,
+coverage and mutants at both levels through
+`signoff run ... --only lock,design,bench,coverage,mutants`,
 the `STREAMS` check at 2 and 3, the flow through global placement of the
 partition with the floorplan check, and `signoff run --early` on both levels.
 It ends with a line `ci: N passed, M failed`. A run of one of the project's
@@ -79,16 +80,25 @@ with 4 threads (run ci-2).
 
 ## Build
 
-    make adapter            # partition: synthesis to detailed placement
-    make top                # top level, with the partition's abstract
+    make adapter            # partition: synthesis to GDS and its hand-off views
+    make top                # top level to GDS, with the partition's final views
+    make views              # hand-off views of both levels: GDS, LEF, Liberty
+                            # at SS, TT and FF, netlist, SPEF and SDC
+    make signoff            # both levels to GDS, the whole sign-off runs and
+                            # the project's own measurements
+    make measure            # flat timing, clock insertion and skew, floorplan,
+                            # SLVT share, scan shift and four-state reset checks
     make ci-place           # partition through global placement, top netlist
     make check              # floorplan and scan targets of what is placed
     make images             # layout pictures into build/
 
 Each stage writes `build/<block>/N_stage.odb` and a hash stamp over its
-inputs' contents, so only a stage whose inputs changed runs again.
-`NUM_CORES` (default 4) pins the thread count. `build/` may be a link to a
-cache folder; every result is rebuilt from committed files.
+inputs' contents and its command line, so only a stage whose inputs changed
+runs again. `NUM_CORES` (default 4) pins the thread count; the recorded runs
+used 8. `build/` may be a link to a cache folder; every result is rebuilt
+from committed files. The views of a level are written to
+`build/<block>/views/`, each Liberty file from a session with its corner
+alone.
 
 ## Repository
 
