@@ -104,7 +104,7 @@ final-$(1): finish-$(1)
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_final_gds.log flow/lib/gds.tcl
 
 clean-$(1):
-	rm -rf $$($(1)_OUT)/[0-9]_* $$($(1)_OUT)/abstract.* $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1).lib \
+	rm -rf $$($(1)_OUT)/[0-9]_* $$($(1)_OUT)/abstract $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1).lib \
 	  $$($(1)_OUT)/views
 endef
 
@@ -115,12 +115,22 @@ dpoa_top_ENV += HARD_VIEWS=$(ADAPTER_VIEWS)
 # ---------------------------------------------------------------------------
 # Partition views for the top
 # ---------------------------------------------------------------------------
-.PHONY: abstract-dpoa_adapter
-abstract-dpoa_adapter: place_detail-dpoa_adapter
+# Placed views of the partition for the top's early checks, a corner a
+# session
+define abstract_rules
+.PHONY: abstract_$(1)-dpoa_adapter
+abstract_$(1)-dpoa_adapter: place_detail-dpoa_adapter
 	@mkdir -p $(BUILD)/dpoa_adapter/abstract
-	@$(STAGE) $(BUILD)/dpoa_adapter/abstract/abstract.hash $(BUILD)/dpoa_adapter/abstract/dpoa_adapter_slow.lib \
+	@$(STAGE) $(BUILD)/dpoa_adapter/abstract/abstract_$(1).hash \
+	  $(BUILD)/dpoa_adapter/abstract/dpoa_adapter_$(1).lib \
 	  $(BUILD)/dpoa_adapter/5_place_detail.odb flow/lib/abstract.tcl $(dpoa_adapter_DEPS) -- \
-	  $(dpoa_adapter_ENV) $(OPENROAD) -log $(BUILD)/dpoa_adapter/abstract.log flow/lib/abstract.tcl
+	  $(dpoa_adapter_ENV) VIEW_CORNER=$(1) $(OPENROAD) \
+	  -log $(BUILD)/dpoa_adapter/abstract/abstract_$(1).log flow/lib/abstract.tcl
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call abstract_rules,$(corner))))
+
+.PHONY: abstract-dpoa_adapter
+abstract-dpoa_adapter: $(foreach corner,$(VIEW_CORNERS),abstract_$(corner)-dpoa_adapter)
 
 floorplan-dpoa_top: views-dpoa_adapter
 

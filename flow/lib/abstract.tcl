@@ -11,15 +11,18 @@ set handle [open $::env(SDC)]
 set text [read $handle]
 close $handle
 file mkdir $out_dir/abstract
-set handle [open $out_dir/abstract/abstract.sdc w]
+set handle [open $out_dir/abstract/abstract_$::env(VIEW_CORNER).sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
     puts $handle $line
   }
 }
 close $handle
-set ::env(SDC) $out_dir/abstract/abstract.sdc
+set ::env(SDC) $out_dir/abstract/abstract_$::env(VIEW_CORNER).sdc
 
+# One corner a session, as for the final views
+set corner $::env(VIEW_CORNER)
+set ::env(SIGNOFF_ROLE) $corner
 open_stage 5_place_detail
 
 # Before the tree the top times the partition with an ideal clock, so clock
@@ -29,12 +32,8 @@ estimate_parasitics -placement
 
 # Every layer the partition uses is blocked whole, so the top routes over it
 # on M7 only and joins its supply pins on M6
-# The placed view is written at the slow corner and stands for the others
-# until the final views exist
 set views $out_dir/abstract
-file mkdir $views
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
-write_timing_model -library_name ${design}_slow $views/${design}_slow.lib
-foreach other {typical fast} {
-  file copy -force $views/${design}_slow.lib $views/${design}_$other.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
