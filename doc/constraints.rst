@@ -61,7 +61,13 @@ fast       0.60   357 ps                      249 ps
 
 The role comes from ``SIGNOFF_ROLE``, and an unknown role stops the read.
 A flow session with several corners loaded takes the mean arrival of the
-corner named ``slow`` and the slow ratio, which is the larger offset.
+corner named ``slow`` and the slow ratio, which is the larger offset, for
+the input maximum delays. Output hold binds at the fast corner, so the top's
+output minimum delays in such a session after the tree take the fast
+corner's own offset (357 ps less the fast mean arrival). With the slow
+offset, 55 ps larger, hold repair at the fast corner put nine buffers on
+``lnk_crd_count`` and left its setup 43 ps short at the slow corner (run
+top-signoff-1). Sign-off reads one corner a session and is not affected.
 
 Before the clock tree exists the clocks are ideal and would put every
 register at 0. The planned insertion of the specification is therefore set

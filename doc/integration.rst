@@ -64,6 +64,8 @@ The top grid ends in M8 and M9 straps. It is assumed to be fed from a
 micro-bump array on M9 with a pitch of 40 um for each rail. The bumps stand
 in columns under the M9 straps, which alternate between the rails every
 20 um: VSS at x = 20 + 40i um and VDD at x = 40 + 40i um, in rows at
-y = 20 + 40j um from the die's lower-left corner (28 VSS and 24 VDD bumps). The static IR
+y = 20 + 40j um from the die's lower-left corner (28 VSS and 24 VDD bumps,
+with 20 um between a VSS and a VDD bump). The integrator must confirm these
+places against the package's bump map. The static IR
 drop limit of 2.5% per rail is shared as 2.0% in the top grid and 0.5% inside
 each partition, with 2 mW for each SRAM macro.

@@ -583,7 +583,9 @@ insertion at the slow corner. Every flop and macro clock pin of the block is
 held within 595 ps and within 100 ps of each other across both levels. The
 partition's own tree is planned at 280 ps (255 to 305 ps), the top trunk
 reaches the four partition clock pins at 180 ps matched within 10 ps, and the
-top's own flops are balanced to 460 ps (420 to 500 ps).
+top's own flops are balanced to 460 ps (420 to 500 ps). Insertion and skew are
+read at nominal delays, because the 5% derate is a margin that every path
+carries in its own timing.
 
 Port budgets count from the mean clock arrival at the port registers, while
 the neighbours' flops see 595 ps. The constraints therefore add the
@@ -602,9 +604,30 @@ the unshared clock path and the 5% derate on the data path itself. Partition
 port budgets are set from the worst of the four instances.
 
 The static IR drop of 2.5% per rail is shared as 0.5% inside a partition and
-2.0% in the top grid, with 2 mW per macro. The top grid is fed from an assumed
-bump array on M9 at a 40 um pitch per rail. SLVT cells stay at or below 35% of
-the cells at each level.
+2.0% in the top grid, with 2 mW per macro, at the slow corner. The top grid is
+fed from an assumed bump array on M9 at a 40 um pitch per rail. SLVT cells
+stay at or below 35% of the cells at each level.
+
+The grids are listed in the following table. The register files have their
+supply pins on M4 only, and M1 to M4 are blocked over them, so inside a
+partition a macro draws its current through M5 alone. A macro's 3.2 mA per
+rail spread along straps fed from M6 drops by the square of the distance
+between feeds, and straps every 1.08 um over each macro keep it within the
+partition's share (0.29% measured in run adapter-signoff-2).
+
+=======  ==============================  ==============================
+Layer    Partition                       Top
+=======  ==============================  ==============================
+M1, M2   rails on every row              rails on every row
+M5       0.12 um pairs every 2.7 um,     0.12 um pairs every 5.4 um
+         and every 1.08 um over macros   outside the partitions
+M6       0.288 um pairs every 5.4 um,    0.288 um pairs every 5.4 um
+         the partition's supply pins     outside the partitions
+M7       --                              0.544 um pairs every 10.8 um
+M8       --                              1.6 um pairs every 21.6 um
+M9       --                              1.6 um straps every 20 um,
+                                         rails in turn, under the bumps
+=======  ==============================  ==============================
 
 7.5 Outline
 -----------
@@ -622,19 +645,25 @@ Macros                                      2,247 um2       8 x 8.36 x 33.6 um
 Core area at 52% utilization                7,170 um2       (1,323 + 156 + 2,247) / 0.52
 Core width                                  124.416 um      macro row: 8 x 8.36 + 4 pin channels of 11.04,
                                                             2.0 um halo west, at least 10 um free east
-Core height                                 57.24 um        7,170 / 124.416, rounded to 2.16 um
-Partition die                               126.576 x       core plus 2.16 um margin north, on the
-                                            60.48 um        0.432 by 2.16 um grid
+Core height                                 57.24 um        7,170 / 124.416, taken down to 212 rows of
+                                                            0.27 um (52.3% utilization)
+Partition die                               126.576 x       core plus 1.08 um west, east and south
+                                            60.48 um        and 2.16 um north, on the 0.432 by
+                                                            2.16 um grid
 Spine                                       11.664 um       at most 12 um, on the 0.432 um grid
 Channel between north and south partitions  10.8 um         largest multiple of 2.16 um under 12 um
 Margins west, east, north, south            6.048, 6.048,   port buffers west and east, link and APB
-                                            8.64, 4.32 um   pins north, scan ports south
+                                            17.28, 4.32 um  pins and the link input registers north,
+                                                            scan ports south
 Top die                                     276.912 x       2 x 126.576 + 11.664 + 2 x 6.048 wide,
-                                            144.72 um       2 x 60.48 + 10.8 + 8.64 + 4.32 tall
+                                            153.36 um       2 x 60.48 + 10.8 + 17.28 + 4.32 tall
 ==========================================  ==============  ==============================================
 
-The partition comes out at about 40% of the planned 24,000 cells, so the die
-is smaller than the first estimate of about 305 x 161 um. The top logic
-(about 14,600 cells) sits in the cross of the spine and the east-west channel
-and in the north margin, at about 28% of the free area there.
+The partition comes out at about 40% of the planned 24,000 cells, so the die is
+smaller than the first estimate of about 305 x 161 um. The north margin was
+first 8.64 um. There the link input registers, the configuration engine and
+some 300 link pins shared 32 cell rows, and global routing sent their nets and the
+clock down through the channel (run top-route-1), so the margin is twice that.
+The top logic (about 14,600 cells) sits in the cross of the spine and the
+east-west channel and in the north margin, at about 28% of the free area there.
 

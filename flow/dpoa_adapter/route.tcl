@@ -15,4 +15,3 @@ set setup_margin 50
 set hold_margin  15
 set slew_margin  20
 set routed_tree_offset 25.0
-set global_route_repair 1

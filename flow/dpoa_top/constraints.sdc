@@ -42,7 +42,8 @@ source /opt/signoff/sdc.tcl
 # Corner role, for the scaled insertions below
 set corner_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} { set corner_role $::env(SIGNOFF_ROLE) }
-set insertion_scale [dict get {slow 1.00 typical 0.75 fast 0.60} $corner_role]
+set insertion_scales {slow 1.00 typical 0.75 fast 0.60}
+set insertion_scale [dict get $insertion_scales $corner_role]
 
 # Before the tree the clocks are ideal, so clk takes the planned insertion
 # as latency: 460 ps at the top's flops, which is also the mean arrival, and
@@ -97,8 +98,19 @@ set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwda
 set apb_outputs  [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set test_inputs  [concat [get_ports {scan_en test_mode}] $clk_scan_inputs]
 
+# Output hold binds at the fast corner, where the offset is some 40% less.
+# The flow's sessions load both corners, so their output minimum delays take
+# the fast corner's own offset; with the slow one, hold repair padded the
+# link outputs at the fast corner past their setup budget at the slow one.
+set hold_offset $neighbour_offset
+if {![info exists ::env(SIGNOFF_ROLE)] && [info exists ::timing_corners] &&
+    "fast" in $::timing_corners && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set hold_offset [expr {max(0.0, 595.0 * [dict get $insertion_scales fast] -
+        [mean_clock_arrival clk fast])}]
+}
+
 set input_max  [expr {$link_budget + $neighbour_offset}]
-set output_min [expr {-$neighbour_offset}]
+set output_min [expr {-$hold_offset}]
 set test_max   [expr {$test_budget + $neighbour_offset}]
 
 # Router link

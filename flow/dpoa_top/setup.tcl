@@ -24,7 +24,7 @@ set grid_y 2.16
 # script
 set margin_west      6.048
 set margin_east      6.048
-set margin_north     8.64
+set margin_north     17.28
 set margin_south     4.32
 set spine_width      11.664
 set channel_height   10.8

@@ -248,6 +248,10 @@ proc set_root_delay {clock port target parasitics} {
       global_route -start_incremental
     }
     if {$mean < $target} {
+      # insert_buffer needs the legalizer set up on global routes, or it crashes
+      if {$parasitics eq "global_routing"} {
+        detailed_placement -max_displacement $::legal_displacement
+      }
       insert_buffer -buffer_cell $master -net [[$bterm getNet] getName] -location [list $x $y] \
         -buffer_name clkroot_${port}_
     } else {
@@ -319,6 +323,9 @@ proc set_trunk_delay {clock port target parasitics} {
     }
     set head [trunk_head]
     if {$mean < $target} {
+      if {$parasitics eq "global_routing"} {
+        detailed_placement -max_displacement $::legal_displacement
+      }
       insert_buffer -buffer_cell $master -load_pins [get_pins [$head getName]/A] \
         -location [list $x $y] -buffer_name clktrunk_chain_
     } else {
