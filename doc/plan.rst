@@ -267,11 +267,12 @@ in this order of preference:
    word is then not written.
 
 Every word that leaves a stream produces one pulse on ``crd_free[stream]``,
-which is high in the cycle after the edge that follows the take. A word that
-arrives when the buffer would still hold 128 words after that edge's take is
-dropped and sets the stream's sticky ``overflow``. It also produces a ``crd_free`` pulse, so the
-top's count stays right. Only a router that breaks the credit contract can
-cause this, and the top drops such words first.
+which is high in the cycle after the edge of the take. A word that arrives
+when the buffer would still hold 128 words after that edge's take is dropped
+and sets the stream's sticky ``overflow``. It also produces a ``crd_free``
+pulse in the cycle after its drop, so the top's count stays right. Only a
+router that breaks the credit contract can cause this, and the top drops such
+words first.
 
 4.2 Slot table and MTP
 ----------------------
@@ -667,3 +668,13 @@ clock down through the channel (run top-route-1), so the margin is twice that.
 The top logic (about 14,600 cells) sits in the cross of the spine and the
 east-west channel and in the north margin, at about 28% of the free area there.
 
+7.6 RTL freeze
+--------------
+
+The RTL is frozen at commit 3e86866 of the repository, the last to change
+``rtl/``. The freeze followed a bench that covers 99.9% of the top's lines
+and 99.7% of its branches, and all of the partition's, with every run of the
+bench list together. The outline is fixed with it: a die of 276.912 x
+153.36 um (42,467 um2), with partitions of 126.576 x 60.48 um at 52.3%
+utilization at the floorplan. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

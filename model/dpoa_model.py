@@ -77,7 +77,6 @@ class Adapter:
         self.lane_sym = 0
         self.crd_free = 0
         self.sts_data = 0
-        self.freed = 0
 
         self.buffers = [deque() for _ in range(streams)]
         self.overflow = [False] * streams
@@ -121,7 +120,6 @@ class Adapter:
         streams = self.streams
         self.edges += 1
         status_word = self.status(self.sts_addr)
-        self.crd_free = self.freed
         freed = 0
 
         # Configuration writes
@@ -189,7 +187,7 @@ class Adapter:
         self.cfg_write = (cfg_addr & 0x3F, cfg_data & 0xFFFFFFFF) if cfg_valid else None
         self.cfg_apply = bool(cfg_apply)
         self.sts_addr = sts_addr & 0x3F
-        self.freed = freed
+        self.crd_free = freed
         self.sts_data = status_word
 
 

@@ -130,7 +130,7 @@ class Status(unittest.TestCase):
         self.assertEqual(bench.adapter.sts_data & 0xFFFF, 0)
         self.assertEqual(bench.adapter.sts_data >> 16, bench.adapter.sequence)
 
-    def test_crd_free_one_cycle_after_take(self):
+    def test_crd_free_in_cycle_after_take(self):
         bench = Bench()
         bench.configure([slot_word(1, 63), 0, 0, 0])
         for _ in range(200):
@@ -143,7 +143,7 @@ class Status(unittest.TestCase):
             takes.append(step.take and step.slot != 0)
         leave = takes.index(True)
         pulses = bench.freed[-6:]
-        self.assertEqual(pulses, [1 if index == leave + 1 else 0 for index in range(6)])
+        self.assertEqual(pulses, [1 if index == leave else 0 for index in range(6)])
 
     def test_overflow_rate_high_and_clear(self):
         bench = Bench()

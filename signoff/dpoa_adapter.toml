@@ -97,3 +97,18 @@ names  = ["cfg_data[6]", "cfg_data[7]", "cfg_data[14]", "cfg_data[15]", "cfg_dat
           "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]",
           "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "reserved bits of the 32-bit configuration word, written as zero by the top"
+
+# ============================================================================
+# Partition bench
+# ============================================================================
+
+# Full buffers and a reset of one edge, which no test through the top reaches
+[[extra_bench]]
+top      = "adapter_tb"
+files    = ["rtl/dpoa_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv",
+            "rtl/sram_1r1w_128x64.sv", "rtl/adapter_ingress.sv", "rtl/adapter_config.sv",
+            "rtl/stream_buffer.sv", "rtl/fill_control.sv", "rtl/slot_mapper.sv",
+            "rtl/lane_control.sv", "rtl/lane_encoder.sv", "rtl/dpoa_adapter.sv",
+            "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
+            "tb/lane_receiver.sv", "tb/adapter_tb.sv"]
+plusargs = ["+test=full", "+test=short_reset"]
