@@ -154,14 +154,13 @@ margin grew and the grids were drawn, with the cases in the following table.
 ID    Failing case                                          Severity  Fix                                                   Cover
 ====  ====================================================  ========  ====================================================  ========================================
 CR-1  Partition pins at 430 to 490 ps and top flops at 420  serious   The 100 ps is read at nominal delays, since the       clock insertion and skew script across
-      to 500 ps, derated by 5% early and late, spread over            derate is a margin that every path carries in its     both levels (run top-signoff-1)
-      116 ps, past the 100 ps across both levels.                     own timing. The built trees are narrower than the
-                                                                      plan's windows: partition 272 to 300 ps, trunk
-                                                                      within 1 ps.
+      to 500 ps, derated by 5% early and late, spread over            derate is a margin that every path carries in its     both levels: 62.9 ps over 8,225 sinks
+      116 ps, past the 100 ps across both levels.                     own timing. The built trees are narrower than the     (run top-signoff-1)
+                                                                      plan's windows.
 CR-2  The plan sized no strap. A register file's 3.2 mA     serious   Specification Section 7.4 lists both grids. M5 pairs  ``signoff`` ir: 0.29% in the partition
-      per rail reaches its M4 pins through M5 alone, and              every 1.08 um over each macro.                        (run adapter-signoff-2), the top in run
-      M5 fed only at the macro's north and south edges                                                                      top-signoff-1
-      drops about 7 mV, over the partition's 3.15 mV.
+      per rail reaches its M4 pins through M5 alone, and              every 1.08 um over each macro.                        (run adapter-signoff-2). The top misses
+      M5 fed only at the macro's north and south edges                                                                      its 2.0% (22.8%, run top-signoff-1),
+      drops about 7 mV, over the partition's 3.15 mV.                                                                       which stays open
 CR-3  The outline table gave a core height "rounded to      minor     The table states 212 rows of 0.27 um (52.3%),         floorplan check script (utilization at
       2.16 um" that is not, and a partition margin on the             margins of 1.08 um west, east and south and 2.16 um   floorplan)
       north edge alone, and the old north margin as four              north, and 32 rows.
@@ -172,6 +171,6 @@ CR-5  About 300 north pins cannot sit within the 11.664 um  minor     The 266 no
       spine end, and the plan gave no pin span.                       on the spine (x = 125.7 to 151.2 um), above the       (run top-signoff-1)
                                                                       partitions' inner corners.
 CR-6  The bump array holds 28 VSS and 24 VDD bumps, 20 um   minor     The integration notes state the bump places for the   ``signoff`` ir on VDD and VSS at the top
-      apart between rails, and is not symmetric about the             integrator to confirm. Sign-off judges the drop on    (run top-signoff-1)
+      apart between rails, and is not symmetric about the             integrator to confirm. Sign-off judges the drop on    (run top-signoff-1), open as in CR-2
       spine.                                                          each rail, VDD included.
 ====  ====================================================  ========  ====================================================  ========================================

@@ -665,8 +665,11 @@ smaller than the first estimate of about 305 x 161 um. The north margin was
 first 8.64 um. There the link input registers, the configuration engine and
 some 300 link pins shared 32 cell rows, and global routing sent their nets and the
 clock down through the channel (run top-route-1), so the margin is twice that.
-The top logic (about 14,600 cells) sits in the cross of the spine and the
-east-west channel and in the north margin, at about 28% of the free area there.
+The top logic (15,905 cells after synthesis and 19,211 after layout, with
+2,585 um2 of cells) sits in the cross of the spine and the east-west channel
+and in the north margin. That is 24% of the 10,921 um2 of core outside the
+partitions (run top-signoff-1). The 266 north pins stand on M5 over 25.4 um
+centred on the spine (x = 125.7 to 151.2 um).
 
 7.6 RTL freeze
 --------------
@@ -674,7 +677,7 @@ east-west channel and in the north margin, at about 28% of the free area there.
 The RTL is frozen at commit 3e86866 of the repository, the last to change
 ``rtl/``. The freeze followed a bench that covers 99.9% of the top's lines
 and 99.7% of its branches, and all of the partition's, with every run of the
-bench list together. The outline is fixed with it: a die of 276.912 x
+bench list together (runs top-signoff-1 and adapter-signoff-3). The outline is fixed with it: a die of 276.912 x
 153.36 um (42,467 um2), with partitions of 126.576 x 60.48 um at 52.3%
 utilization at the floorplan. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.

@@ -4,6 +4,9 @@
 include = "signoff/dpoa_top.limits.toml"
 design  = "design.json"
 
+# Four partitions and the top in one layout: every tool gets twice its time
+patience = 2
+
 # Views of the hardened partition; -D adapter_views=build/dpoa_adapter/abstract
 # points at the placed estimates
 [vars]
@@ -120,6 +123,41 @@ reason = "the command register is held while the request is high and is taken on
 scheme = "qualified"
 from   = ["u_cfg_engine.result_pass", "u_cfg_engine.result_rule", "u_cfg_engine.result_data"]
 reason = "the result is held until the request falls and is taken only at the rising edge of the synchronized acknowledge"
+
+# Scan data into the partitions in function mode. The partition view times
+# its scan_in pins against clk, while scan_en at 0 keeps every first scan
+# flop on its functional input.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_adapter*.scan_in"]
+modes  = ["func"]
+reason = "scan_en is 0 in function mode, so no partition flop captures scan_in; the ports have a setup false path there and are timed in shift"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Header bits that the top does not use: reserved [15:11] and [31:24], and
+# the length [23:16], which is carried for the router and not checked
+# (specification Section 3.1)
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_rx_hdr[11]", "lnk_rx_hdr[12]", "lnk_rx_hdr[13]", "lnk_rx_hdr[14]",
+          "lnk_rx_hdr[15]", "lnk_rx_hdr[16]", "lnk_rx_hdr[17]", "lnk_rx_hdr[18]",
+          "lnk_rx_hdr[19]", "lnk_rx_hdr[20]", "lnk_rx_hdr[21]", "lnk_rx_hdr[22]",
+          "lnk_rx_hdr[23]", "lnk_rx_hdr[24]", "lnk_rx_hdr[25]", "lnk_rx_hdr[26]",
+          "lnk_rx_hdr[27]", "lnk_rx_hdr[28]", "lnk_rx_hdr[29]", "lnk_rx_hdr[30]",
+          "lnk_rx_hdr[31]"]
+reason = "reserved and unchecked fields of the tunnel header"
+
+# Write-data bits that no register of the APB map holds
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "reserved bits of every APB register (interface notes, Section 3)"
 
 # ============================================================================
 # Inserted logic

@@ -15,3 +15,8 @@ set hold_margin  15
 set slew_margin  20
 set routed_tree_offset  25.0
 set routed_trunk_offset 10.0
+
+# Sign-off read one net 0.7 ps over its 320 ps slew limit after the repair
+# on extracted wires (run top-signoff-1), so the ECO stage sizes up every
+# driver over this bound in ps, 10% inside the limit
+set eco_max_slew 288

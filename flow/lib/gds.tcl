@@ -14,9 +14,10 @@ foreach vt $vt_list {
 }
 
 set blocks {}
+# KLayout reads LEF paths from the DEF's folder, so these are made absolute
 foreach block $hard_blocks {
-  lappend lefs [hard_block_views]/$block.lef
-  lappend blocks [hard_block_views]/final.gds
+  lappend lefs [file normalize [hard_block_views]/$block.lef]
+  lappend blocks [file normalize [hard_block_views]/final.gds]
 }
 
 # The register file ships no layout and stays an empty cell

@@ -13,16 +13,102 @@ source $::env(BLOCK_DIR)/route.tcl
 # again.
 set drc $out_dir/6_4_route_repair.drc.rpt
 set pins [macro_pins_at $drc *]
-if {[llength $pins] > 0} {
+
+# A block that sets eco_max_slew has the drivers whose slew on freshly
+# extracted wires is over that bound in ps sized up.  repair_design reads
+# wire load models here, not the extracted wires, and left a 320.7 ps slew
+# on a 320 ps limit.
+proc larger_cell {inst} {
+  set name [get_property $inst ref_name]
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> base drive fast tail]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${base}x*${fast}_$tail] {
+    set other [get_name $cell]
+    if {![regexp "^${base}x(\[0-9\]+)${fast}_$tail\$" $other -> other_drive] ||
+        $other_drive <= $drive || ($best ne "" && $other_drive >= $best_drive)} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $other]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# Drivers of every net with a pin whose extracted slew is over the bound in
+# ps, from the timer's own report
+proc slew_drivers {bound} {
+  set_max_transition $bound [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::get_port_pin_error pin $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_name [$pin port]]]
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne ""} {
+      lappend drivers [$driver getName]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+set resized {}
+set slews 0
+if {[info exists eco_max_slew]} {
+  exec env EXTRACT_DB=$out_dir/6_4_route_repair.odb EXTRACT_SPEF=$out_dir/6_5_route_eco.spef \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $flow_lib/extract.tcl \
+    >@ stdout 2>@ stderr
+  foreach corner $timing_corners {
+    read_spef -corner $corner $out_dir/6_5_route_eco.spef
+  }
+  read_built_constraints
+  set slews [sta::max_slew_violation_count]
+  foreach name [slew_drivers $eco_max_slew] {
+    set cell [larger_cell [get_cells $name]]
+    if {$cell ne ""} {
+      lappend resized [list $name $cell]
+    }
+  }
+  puts "route: $slews slew violations after extraction, [llength $resized] drivers sized up"
+}
+
+if {[llength $pins] > 0 || [llength $resized] > 0} {
   set master [[ord::get_db] findMaster [role_cell buffer [lindex $vt_list 0]]]
 
   # insert_buffer -load_pins needs the legalizer set up, or it crashes
   detailed_placement -max_displacement $legal_displacement
   global_route -start_incremental
   set nets [cut_macro_pins $pins $master]
+  foreach change $resized {
+    lassign $change name cell
+    puts "route: $name sized to $cell"
+    replace_cell [get_cells $name] $cell
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
   detailed_placement -max_displacement $legal_displacement
   global_route -end_incremental
-  foreach net $nets {
+  foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -36,6 +122,8 @@ if {[llength $pins] > 0} {
 set violations [expr {[llength [read_violations $drc]] / 2}]
 set handle [open $out_dir/6_5_route_eco.metrics w]
 puts $handle [format "%-26s %d" macro_pins_cut [llength $pins]]
+puts $handle [format "%-26s %d" extracted_slew_violations $slews]
+puts $handle [format "%-26s %d" drivers_sized_up [llength $resized]]
 puts $handle [format "%-26s %d" router_violations $violations]
 close $handle
 puts "6_5_route_eco: [llength $pins] macro pins cut, $violations router violations"
