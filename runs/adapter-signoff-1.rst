@@ -78,3 +78,9 @@ The DRC deck ran on 36 of the die's 91 windows, and 16,699 markers in the
 15 rules that stock blocks also break were not judged, as the command's
 notes say. Flat timing with the top and the insertion delay across both
 levels are measured at the top (``top-signoff-1``).
+
+A third whole run (adapter-signoff-3), after the partition bench
+``tb/adapter_tb.sv`` joined as an extra bench and the top bench gained its
+``test=full`` run, passed again (``SIGNOFF PASS dpoa_adapter: 27 passed``)
+with the same timing, power and IR figures. Its mutant draw left 22 and 98,
+both listed with their reasons in ``top-signoff-1.rst``.

@@ -39,3 +39,22 @@ unoptimized, passed every step in 16 min 52 s with 4 threads, with the
    open, listed in signoff/pending: streams_check_3_workload
    ci: 8 passed, 0 failed
 
+A third run on a clean clone (ci-3, commit 4af8b95) failed one step,
+``early_top``: the placed partition view was written at the slow corner and
+copied to the others, so sign-off took the partition as a single-view macro
+and asked the top for a 10% derate on it::
+
+   fail derate/func: u_adapter0, u_adapter1, u_adapter2 and 1 more: derated 5%,
+        with a typical view only (at least 10% each way)
+
+The placed views are now written a corner a session, like the final ones,
+and the early top run passes on them.
+
+A fourth run on a clean clone (ci-4, commit 628fb05), with coverage in the
+function steps, passed every step in 17 min 14 s with 4 threads::
+
+   PASS  signoff_top_function (327 s)
+   PASS  signoff_adapter_function (356 s)
+   PASS  streams_check (169 s)
+   PASS  early_top (22 s)
+   ci: 9 passed, 0 failed

@@ -17,20 +17,26 @@ uncertainty, and clocks are ideal before the tree. Hold is the worst of
 the slow and fast corners. Overflow is that of global routing, DRC the
 router's count after detailed routing.
 
-=================  =========  ==================  ========  ========  =====  ========  ===  ===========  =========================
-Run                Level      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Utilization  Record
-=================  =========  ==================  ========  ========  =====  ========  ===  ===========  =========================
-synth-1            both       synthesis           --        --        --     --        --   --           ``synth-1.rst``
-adapter-place-1    partition  detailed placement  +89.9     0         --     --        --   53.0%        ``adapter-place-1.rst``
-top-place-1        top        detailed placement  -340.0    -45,356   --     --        --   84.2% [1]_   ``top-place-1.rst``
-adapter-place-2    partition  detailed placement  +92.4     0         --     --        --   53.0%        ``top-place-1.rst``
-top-place-2        top        detailed placement  -3.8      -3.8      --     --        --   84.4% [1]_   ``top-place-1.rst``
-adapter-mutants-1  partition  mutants             --        --        --     --        --   --           ``adapter-mutants-1.rst``
-checks-1           both       placement           --        --        --     --        --   --           ``checks-1.rst``
-ci-1               both       bench and mutants   --        --        --     --        --   --           ``ci-1.rst``
-ci-2               both       CI, clean clone     --        --        --     --        --   --           ``ci-1.rst``
-adapter-signoff-1  partition  whole sign-off      +16.0     0         +12.8  0         0    56.6%        ``adapter-signoff-1.rst``
-adapter-signoff-2  partition  SIGNOFF PASS        +16.0     0         +12.8  0         0    56.6%        ``adapter-signoff-1.rst``
-=================  =========  ==================  ========  ========  =====  ========  ===  ===========  =========================
+=================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
+Run                Level      Stage reached       WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Utilization  Record
+=================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
+synth-1            both       synthesis           --        --        --      --        --   --           ``synth-1.rst``
+adapter-place-1    partition  detailed placement  +89.9     0         --      --        --   53.0%        ``adapter-place-1.rst``
+top-place-1        top        detailed placement  -340.0    -45,356   --      --        --   84.2% [1]_   ``top-place-1.rst``
+adapter-place-2    partition  detailed placement  +92.4     0         --      --        --   53.0%        ``top-place-1.rst``
+top-place-2        top        detailed placement  -3.8      -3.8      --      --        --   84.4% [1]_   ``top-place-1.rst``
+adapter-mutants-1  partition  mutants             --        --        --      --        --   --           ``adapter-mutants-1.rst``
+checks-1           both       placement           --        --        --      --        --   --           ``checks-1.rst``
+ci-1               both       bench and mutants   --        --        --      --        --   --           ``ci-1.rst``
+ci-2               both       CI, clean clone     --        --        --      --        --   --           ``ci-1.rst``
+adapter-signoff-1  partition  whole sign-off      +16.0     0         +12.8   0         0    56.6%        ``adapter-signoff-1.rst``
+adapter-signoff-2  partition  SIGNOFF PASS        +16.0     0         +12.8   0         0    56.6%        ``adapter-signoff-1.rst``
+adapter-signoff-3  partition  SIGNOFF PASS        +16.0     0         +12.8   0         0    56.6%        ``adapter-signoff-1.rst``
+top-route-1        top        global route        -559.1    -166,212  -203.7  0         --   85.0% [1]_   ``top-route-1.rst``
+top-signoff-1      top        whole sign-off      +30.6     0         +9.4    0         0    80.2% [1]_   ``top-signoff-1.rst``
+top-signoff-2      top        whole sign-off      +30.7     0         +9.4    0         0    80.2% [1]_   ``top-signoff-1.rst``
+ci-3               both       CI, clean clone     --        --        --      --        --   --           ``ci-1.rst``
+ci-4               both       CI, clean clone     --        --        --      --        --   --           ``ci-1.rst``
+=================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

@@ -9,12 +9,14 @@ drives four lanes of 128b/132b framed, scrambled symbols with RS(198,194)
 parity toward the PHY adapters. The top level (`dpoa_top`) holds the link
 ingress, credit return, APB registers and the clock-domain crossings.
 
-![Placed top level: four partitions, the spine and the east-west channel](runs/dpoa_top_placed.png)
+![Routed top level: four partitions, the spine and the east-west channel](runs/dpoa_top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan; clock trees, routing, GDS and the
-whole sign-off runs are the next work. What is met and what is open stands
-in the table below and in `signoff/pending`.
+The partition `dpoa_adapter` is **signed off** (`SIGNOFF PASS`, run
+adapter-signoff-3). The top level is routed to GDS and has a whole sign-off
+run with one miss, the static IR drop of its grid (run top-signoff-2), so
+the block as a whole is **not signed off**. The RTL is frozen at commit
+3e86866 (specification Section 7.6), with the die at 276.912 x 153.36 um
+(42,467 um2) and the partitions at 52.3% utilization at the floorplan.
 
 ## Targets
 
@@ -23,36 +25,43 @@ Each figure names the run that made it; runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, WNS >= 0 | partition +92.4 ps, top -3.8 ps, placed with ideal clocks | adapter-place-2, top-place-2 |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | not measured (no clock tree yet) | -- |
-| APB clock, asynchronous | 10 ns | constrained, `--early` sdc and constrained pass | early runs in CI |
-| Scan shift, both clocks | 100 MHz | constrained; all 19 chains shift at gate level (zero delay) | checks-1 |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | not measured (no clock tree yet) | -- |
-| Skew across both levels | <= 100 ps | not measured | -- |
-| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset | `doc/constraints.rst` |
-| Lane output delay | 360 ps | in the constraints | `doc/constraints.rst` |
-| APB input and output delay | 5 ns | in the constraints | `doc/constraints.rst` |
-| SLVT share | <= 35% of cells | 0% at both levels (LVT and RVT only) | checks-1 |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | not measured | -- |
-| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | ci-1 |
-| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | ci-1 |
-| Size | about 109,000 cells, 32 macros | 54,549 cells (4 x 9,660 + 15,909), 32 macros | synth-1 |
-| Flat timing across both levels | met | not run (needs routed views) | -- |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, slack >= 0 | partition +16.0 ps, top +30.7 ps, flat +16.0 ps | adapter-signoff-3, top-signoff-2 |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.8 ps, top +9.4 ps, flat +5.7 ps (FF) | adapter-signoff-3, top-signoff-2 |
+| APB clock, asynchronous | 10 ns | met; crossings listed and passed | top-signoff-2 |
+| Scan shift, both clocks | 100 MHz | shift mode timed at every corner; all 19 chains shift at gate level on the final netlists | top-signoff-2 |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 512.9 ps latest of 8,225 clk sinks (SS) | top-signoff-2 |
+| Skew across both levels | <= 100 ps | 62.9 ps | top-signoff-2 |
+| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset; met | top-signoff-2 |
+| Lane output delay | 360 ps | in the constraints; met | top-signoff-2 |
+| APB input and output delay | 5 ns | in the constraints; met | top-signoff-2 |
+| SLVT share | <= 35% of cells | 0% at both levels (LVT and RVT only) | top-signoff-1 |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.29%; top 22.8% (**miss**) | adapter-signoff-3, top-signoff-2 |
+| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | top-signoff-2 |
+| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | top-signoff-2 |
+| Size | about 109,000 cells, 32 macros | 69,203 cells after layout (4 x 12,498 + 19,211), 54,513 after synthesis, 32 macros | top-signoff-1 |
+| Coverage of the RTL | 90% of lines and branches | top 99.9% and 99.7%, partition 100% and 100% | top-signoff-2, adapter-signoff-3 |
+| Flat timing across both levels | met | met at SS and FF in func and shift; worst hold +5.7 ps (`scripts/flat_timing.sh`) | top-signoff-2 |
 
-The cell count is about half the plan's, at the largest accepted `STREAMS`
-(4). The reasons are in `runs/synth-1.rst`; nothing was added to reach a
-size.
+The cell count is about two thirds of the plan's at the largest accepted
+`STREAMS` (4). The reasons are in `runs/synth-1.rst`; nothing was added to
+reach a size.
 
 ## Open items
 
-Every check that a whole sign-off run cannot pass before routing stands in
-`signoff/pending` with its reason, together with the project's own
-measurements that are not run yet (flat timing, insertion delay and skew
-across the levels). The testbench's `workload` run fails at `STREAMS` = 3
-(`streams_check_3_workload` in the pending list); the bench's own record of
-the accepted word is the first suspect. Coverage is measured from RTL freeze
-on and is not in CI yet. The mutant survivors and the tests that each needs
-are listed in `runs/ci-1.rst` and `runs/adapter-mutants-1.rst`.
+The one miss of the top's sign-off is its static IR drop: 22.8% against
+2.0%. The command takes 8.2 mW for each register file (the kit's view gives
+about 6.2 mW under the workload, and the specification's limits add the
+2 mW of the statement of work), so 262 of the 288 mW are the 32 macros, and
+the top grid, fed at one point of an M9 strap for each bump, is too weak
+for that load. A denser M8 and M9 grid with feed points across each bump
+pad is the next change (`runs/top-signoff-1.rst`). It stands in
+`signoff/pending`.
+
+Four mutants survive, each listed with its reason in
+`runs/top-signoff-1.rst`: 7 and 25 at the top change the drop of a word that
+reaches a full partition buffer, which the top's credit model never lets
+happen (the partition's own bench catches both); 22 in the partition
+behaves like the design in function mode; and 98 needs 8,192 MTPs.
 
 ## Tools
 
@@ -76,7 +85,9 @@ partition with the floorplan check, and `signoff run --early` on both levels.
 It ends with a line `ci: N passed, M failed`. A run of one of the project's
 own checks that fails and stands in `signoff/pending` is printed as open and
 counted neither as passed nor as failed. On a clean clone it took 17 minutes
-with 4 threads (run ci-2).
+with 4 threads and passed every step (run ci-4). The back end, the whole
+sign-off runs and the measurements across the levels take about three hours
+with 8 threads and run from `make signoff`, outside CI.
 
 ## Build
 
