@@ -15,7 +15,7 @@ dpoa_adapter,timed_endpoints,7988
 dpoa_adapter,wire_length_um,141589
 dpoa_top,bench_latency_cycles,13
 dpoa_top,bench_link_gbps,143.98
-dpoa_top,cell_area_um2,2584.76
+dpoa_top,cell_area_um2,2584.77
 dpoa_top,core_area_um2,41542.5
 dpoa_top,die_area_um2,42467.2
 dpoa_top,excepted_endpoints,772
@@ -24,7 +24,7 @@ dpoa_top,hold_slack_ns,0.0094
 dpoa_top,max_delays_ns,0.8889
 dpoa_top,period_ns,0.8889
 dpoa_top,power_mw,288.143
-dpoa_top,setup_slack_ns,0.030692
+dpoa_top,setup_slack_ns,0.030162
 dpoa_top,synth_cells,15905
 dpoa_top,timed_endpoints,13864
-dpoa_top,wire_length_um,128657
+dpoa_top,wire_length_um,128673

@@ -113,24 +113,40 @@ now sizes up every driver whose extracted slew is over 288 ps from the
 timer's own report: six ``INVx2`` drivers of the ``cfg_`` and ``sts_addr``
 buses become ``INVx3``.
 
-4 Measurements across the levels
+4 Third whole run
+=================
+
+With the six drivers sized up on the routed database (``route: 1 slew
+violations after extraction, 6 drivers sized up``, then ``6_5_route_eco:
+0 macro pins cut, 0 router violations``), top-signoff-3 ended::
+
+   SIGNOFF OPEN dpoa_top (not signed off): 28 passed; open: ir
+
+Setup slack is +30.2 ps at the slow corner and hold +9.4 ps at the fast
+one; every other figure of top-signoff-2 stands, and the static drop is the
+one item left, on the pending list. A short excerpt of the run's output is
+kept in ``top-signoff-3.txt``.
+
+5 Measurements across the levels
 ================================
 
-On the final database of top-signoff-2, flat timing
+On the final database of top-signoff-3, flat timing
 (``scripts/flat_timing.sh``, both netlists with each level's SPEF) passed at
 every corner and mode, with setup +16.0 ps at the slow corner (a
-register-file read into a lane gearbox, as in the partition) and hold +5.7
+register-file read into a lane gearbox, as in the partition) and hold +5.6
 ps at the fast corner (partition status into the spine station). The
-partition alone had +12.8 ps, so flat timing lost 7.1 ps of hold at the
+partition alone had +12.8 ps, so flat timing lost 7.2 ps of hold at the
 boundary. ``scripts/clock_tree.sh`` found every one of 8,225 clk sinks
 between 450.0 and 512.9 ps at the slow corner, a spread of 62.9 ps, against
 595 ps and 100 ps. The trunk reached the four partition pins at 168 to 172
 ps, and the partition trees added 282 to 314 ps. The top's latest registers
 (``u_cfg_engine.path_known``, 513 ps) lie above the plan's 500 ps window,
-which the bars allow. The first final database gave the same figures within
-0.4 ps.
+which the bars allow. The scan shift of all 19 chains, the four-state reset
+simulation, the SLVT share (0% of 69,203 cells) and the floorplan check (15
+of 15) passed on the same netlists and databases. The earlier final
+databases gave the same figures within 0.4 ps.
 
-5 Mutant survivors
+6 Mutant survivors
 ==================
 
 The mutants that the benches leave are listed in the following table, with

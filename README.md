@@ -12,11 +12,12 @@ ingress, credit return, APB registers and the clock-domain crossings.
 ![Routed top level: four partitions, the spine and the east-west channel](runs/dpoa_top_routed.png)
 
 The partition `dpoa_adapter` is **signed off** (`SIGNOFF PASS`, run
-adapter-signoff-3). The top level is routed to GDS and has a whole sign-off
-run with one miss, the static IR drop of its grid (run top-signoff-2), so
-the block as a whole is **not signed off**. The RTL is frozen at commit
-3e86866 (specification Section 7.6), with the die at 276.912 x 153.36 um
-(42,467 um2) and the partitions at 52.3% utilization at the floorplan.
+adapter-signoff-3). The top level is routed to GDS and its whole sign-off
+run ends `SIGNOFF OPEN` with one miss, the static IR drop of its grid (run
+top-signoff-3), so the block as a whole is **not signed off**. The RTL is
+frozen at commit 3e86866 (specification Section 7.6), with the die at
+276.912 x 153.36 um (42,467 um2) and the partitions at 52.3% utilization at
+the floorplan.
 
 ## Targets
 
@@ -25,22 +26,22 @@ Each figure names the run that made it; runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, slack >= 0 | partition +16.0 ps, top +30.7 ps, flat +16.0 ps | adapter-signoff-3, top-signoff-2 |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.8 ps, top +9.4 ps, flat +5.7 ps (FF) | adapter-signoff-3, top-signoff-2 |
-| APB clock, asynchronous | 10 ns | met; crossings listed and passed | top-signoff-2 |
-| Scan shift, both clocks | 100 MHz | shift mode timed at every corner; all 19 chains shift at gate level on the final netlists | top-signoff-2 |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 512.9 ps latest of 8,225 clk sinks (SS) | top-signoff-2 |
-| Skew across both levels | <= 100 ps | 62.9 ps | top-signoff-2 |
-| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset; met | top-signoff-2 |
-| Lane output delay | 360 ps | in the constraints; met | top-signoff-2 |
-| APB input and output delay | 5 ns | in the constraints; met | top-signoff-2 |
-| SLVT share | <= 35% of cells | 0% at both levels (LVT and RVT only) | top-signoff-1 |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.29%; top 22.8% (**miss**) | adapter-signoff-3, top-signoff-2 |
-| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | top-signoff-2 |
-| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | top-signoff-2 |
-| Size | about 109,000 cells, 32 macros | 69,203 cells after layout (4 x 12,498 + 19,211), 54,513 after synthesis, 32 macros | top-signoff-1 |
-| Coverage of the RTL | 90% of lines and branches | top 99.9% and 99.7%, partition 100% and 100% | top-signoff-2, adapter-signoff-3 |
-| Flat timing across both levels | met | met at SS and FF in func and shift; worst hold +5.7 ps (`scripts/flat_timing.sh`) | top-signoff-2 |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, slack >= 0 | partition +16.0 ps, top +30.2 ps, flat +16.0 ps | adapter-signoff-3, top-signoff-3 |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.8 ps, top +9.4 ps, flat +5.6 ps (FF) | adapter-signoff-3, top-signoff-3 |
+| APB clock, asynchronous | 10 ns | met; crossings listed and passed | top-signoff-3 |
+| Scan shift, both clocks | 100 MHz | shift mode timed at every corner; all 19 chains shift at gate level on the final netlists | top-signoff-3 |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 512.9 ps latest of 8,225 clk sinks (SS) | top-signoff-3 |
+| Skew across both levels | <= 100 ps | 62.9 ps | top-signoff-3 |
+| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset; met | top-signoff-3 |
+| Lane output delay | 360 ps | in the constraints; met | top-signoff-3 |
+| APB input and output delay | 5 ns | in the constraints; met | top-signoff-3 |
+| SLVT share | <= 35% of cells | 0% at both levels (LVT and RVT only) | top-signoff-3 |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.29%; top 22.8% (**miss**) | adapter-signoff-3, top-signoff-3 |
+| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | top-signoff-3 |
+| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | top-signoff-3 |
+| Size | about 109,000 cells, 32 macros | 69,203 cells after layout (4 x 12,498 + 19,211), 54,513 after synthesis, 32 macros | top-signoff-3 |
+| Coverage of the RTL | 90% of lines and branches | top 99.9% and 99.7%, partition 100% and 100% | top-signoff-3, adapter-signoff-3 |
+| Flat timing across both levels | met | met at SS and FF in func and shift; worst hold +5.6 ps (`scripts/flat_timing.sh`) | top-signoff-3 |
 
 The cell count is about two thirds of the plan's at the largest accepted
 `STREAMS` (4). The reasons are in `runs/synth-1.rst`; nothing was added to
