@@ -22,15 +22,15 @@ planned 280 ps, and global routing raised it by 25 ps, so the target there
 is 305 ps. The stage figures are listed in the following table (slow corner
 unless named; ``6_*.metrics``).
 
-========================  ==========  ===========  ===========  =================  ======
-Stage                     Setup (ps)  Hold SS/FF   Tree (ps)    Utilization        Cells
-========================  ==========  ===========  ===========  =================  ======
-clock tree and repair     +27.6       +29.0/+9.8   261 to 291   55.7%              11,792
-global route, unrepaired  -92.5       +18.1/-14.5  296 to 329   55.7%              11,794
-global route, repaired    +5.2        +28.5/+13.5  296 to 329   56.6%              12,481
-extracted after routing   -18.0       +12.8        --           --                 --
-final, after ECO          +16.0       +23.3/+12.8  272 to 300   56.6% (78.3% [1]_)  12,498
-========================  ==========  ===========  ===========  =================  ======
+========================  ==========  ===========  ==========  ==================  ======
+Stage                     Setup (ps)  Hold SS/FF   Tree (ps)   Utilization         Cells
+========================  ==========  ===========  ==========  ==================  ======
+clock tree and repair     +27.6       +29.0/+9.8   261 to 291  55.7%               11,792
+global route, unrepaired  -92.5       +18.1/-14.5  296 to 329  55.7%               11,794
+global route, repaired    +5.2        +28.5/+13.5  296 to 329  56.6%               12,481
+extracted after routing   -18.0       +12.8        --          --                  --
+final, after ECO          +16.0       +23.3/+12.8  272 to 300  56.6% (78.3% [1]_)  12,498
+========================  ==========  ===========  ==========  ==================  ======
 
 .. [1] With the fill cells, which the stage counts with the taps.
 

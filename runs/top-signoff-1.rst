@@ -158,7 +158,8 @@ Mutant  Level       Change                                   Reason
 7       top         ``!bypass[s]`` inverted in a stream      Only a word that reaches a full partition
                     buffer's drop condition                  buffer is dropped there, and the top's credit
                                                              model never lets a 129th word through; the
-                                                             partition's own bench catches the change
+                                                             top's draw does not run the partition's own
+                                                             bench, which overruns a full buffer
 25      top         the drop condition stuck at 0            the same
 22      partition   ``pending`` stuck at 1 at the MTP end    In function mode the pending table equals the
                                                              active one whenever ``pending`` is low, so no

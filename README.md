@@ -61,7 +61,8 @@ pad is the next change (`runs/top-signoff-1.rst`). It stands in
 Four mutants survive, each listed with its reason in
 `runs/top-signoff-1.rst`: 7 and 25 at the top change the drop of a word that
 reaches a full partition buffer, which the top's credit model never lets
-happen (the partition's own bench catches both); 22 in the partition
+happen (the partition's own bench, which the top's draw does not run,
+overruns a full buffer at the partition's ports); 22 in the partition
 behaves like the design in function mode; and 98 needs 8,192 MTPs.
 
 ## Tools
