@@ -58,3 +58,8 @@ function steps, passed every step in 17 min 14 s with 4 threads::
    PASS  streams_check (169 s)
    PASS  early_top (22 s)
    ci: 9 passed, 0 failed
+
+A fifth run (ci-5, commit 21bc681, with the top's sign-off records and the
+pending list's final wording) passed every step in 13 min 4 s::
+
+   ci: 9 passed, 0 failed

@@ -38,6 +38,7 @@ top-signoff-2      top        whole sign-off      +30.7     0         +9.4    0 
 ci-3               both       CI, clean clone     --        --        --      --        --   --           ``ci-1.rst``
 ci-4               both       CI, clean clone     --        --        --      --        --   --           ``ci-1.rst``
 top-signoff-3      top        SIGNOFF OPEN        +30.2     0         +9.4    0         0    80.2% [1]_   ``top-signoff-1.rst``
+ci-5               both       CI, clean clone     --        --        --      --        --   --           ``ci-1.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

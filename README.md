@@ -86,8 +86,8 @@ the `STREAMS` check at 2 and 3, the flow through global placement of the
 partition with the floorplan check, and `signoff run --early` on both levels.
 It ends with a line `ci: N passed, M failed`. A run of one of the project's
 own checks that fails and stands in `signoff/pending` is printed as open and
-counted neither as passed nor as failed. On a clean clone it took 17 minutes
-with 4 threads and passed every step (run ci-4). The back end, the whole
+counted neither as passed nor as failed. On a clean clone it took 13 to 17 minutes
+with 4 threads and passed every step (runs ci-4 and ci-5). The back end, the whole
 sign-off runs and the measurements across the levels take about three hours
 with 8 threads and run from `make signoff`, outside CI.
 
