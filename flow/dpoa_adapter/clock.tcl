@@ -18,6 +18,10 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# Leaf buffers more than 15 um from one of their registers move to them;
+# the detailed placement after this file legalizes them
+centre_far_leaves 15
+
 # A register file's two clock pins of 25 fF each want a strong buffer, and
 # the row strip beside them takes a BUFx8 at most
 attach_macro_clocks $held BUFx8_ASAP7_75t_$tree_vt

@@ -10,6 +10,11 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # whose strips now hold the register files' clock gates, open onto the rows
 set_global_routing_layer_adjustment M2-$max_layer 0.20
 
+# The register files' pin edges on M4 take no vias from M5 (backend.tcl):
+# a via dropped there left an M4 spacing marker at a register file in every
+# route of run closure-1
+set pin_edge_keepout M4
+
 # Against extraction, global routes read the long lane paths some 45 ps
 # fast, hold slack some 5 ps high, slews 10% low and the clock tree 25 ps
 # slow.  Repair at global route keeps those margins, and the root delay is

@@ -203,6 +203,83 @@ proc trunk_arrivals {clock} {
 # Root delay
 # ---------------------------------------------------------------------------
 
+# A register file's pin layer is free of its obstruction in a narrow band
+# along the pin edge, where the pins end.  The router dropped vias from the
+# layer above into that band, whose landing then stood too close to the
+# obstruction (an M4 spacing marker in runs closure-1 and before), and its
+# repair passes never moved them.  An obstruction on the layer above, over
+# the band, keeps vias out of it; the pins are still reached along their
+# own layer from outside the macro.
+proc keep_vias_off_pin_edges {pin_layer_name} {
+  set block [ord::get_db_block]
+  set pin_layer [[ord::get_db_tech] findLayer $pin_layer_name]
+  set above [[$pin_layer getUpperLayer] getUpperLayer]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    # The pin edge in the master's frame, and the band's depth: the gap
+    # between that edge and the obstruction on the pin layer
+    set west 0
+    set east 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $pin_layer} {
+            continue
+          }
+          if {[$shape xMin] == 0} {
+            incr west
+          } elseif {[$shape xMax] == [$master getWidth]} {
+            incr east
+          }
+        }
+      }
+    }
+    if {$west == 0 && $east == 0} {
+      continue
+    }
+    set depth [$master getWidth]
+    foreach obs [$master getObstructions] {
+      if {[$obs getTechLayer] ne $pin_layer} {
+        continue
+      }
+      if {$west >= $east} {
+        set depth [expr {min($depth, [$obs xMin])}]
+      } else {
+        set depth [expr {min($depth, [$master getWidth] - [$obs xMax])}]
+      }
+    }
+    # The same edge once placed: the side that the pins lie on
+    set box [$inst getBBox]
+    set pins_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        set pins_x [expr {$pins_x + [lindex [box_centre [$iterm getBBox]] 0]}]
+        incr pins
+      }
+    }
+    set mean [expr {$pins_x / max($pins, 1)}]
+    if {abs($mean - [$box xMin]) < abs($mean - [$box xMax])} {
+      set x1 [$box xMin]
+      set x2 [expr {[$box xMin] + $depth}]
+    } else {
+      set x1 [expr {[$box xMax] - $depth}]
+      set x2 [$box xMax]
+    }
+    odb::dbObstruction_create $block $above $x1 [$box yMin] $x2 [$box yMax]
+    incr count
+  }
+  puts "route: [$above getName] kept out of the pin edge band of $count macros"
+  return $count
+}
+
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -214,6 +214,67 @@ proc attach_macro_clocks {held master_name} {
   }
 }
 
+# A leaf buffer of the register tree left far from its flops: the tree
+# builder hangs a small group of far registers on the nearest branch of its
+# H-tree, and the buffer at that branch then drives them over a long wire
+# (six flops 55 um away from their leaf BUFx12 read 60.27 ps of clock slew
+# at the typical corner against 60, run closure-1).  Such a buffer moves to
+# the middle of its registers, so that the long wire carries one buffer
+# input instead of the flops.
+proc centre_far_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]] ||
+        [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set points {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]] ||
+          [string match ICG* [$master getName]]} {
+        set points {}
+        break
+      }
+      lappend points [box_centre [$load getBBox]]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point px py
+      set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set master [$inst getMaster]
+    set new_x [expr {round($sum_x / [llength $points]) - [$master getWidth] / 2}]
+    set new_y [expr {round($sum_y / [llength $points]) - [$master getHeight] / 2}]
+    $inst setLocation $new_x $new_y
+    incr moved
+    puts [format "clock: %s moved to the middle of its %d registers, %.1f um from the farthest" \
+      [$inst getName] [llength $points] [expr {double($far) / [$block getDbUnitsPerMicron]}]]
+  }
+  puts "clock: $moved leaf buffers moved to their registers"
+  return $moved
+}
+
 # ---------------------------------------------------------------------------
 # Stage
 # ---------------------------------------------------------------------------

@@ -6,6 +6,9 @@ source [file dirname [info script]]/backend.tcl
 
 open_built_stage 6_1_clock $timing_corners
 source $::env(BLOCK_DIR)/route.tcl
+if {[info exists pin_edge_keepout]} {
+  keep_vias_off_pin_edges $pin_edge_keepout
+}
 
 set congestion $out_dir/6_2_route_global.congestion
 
