@@ -111,11 +111,11 @@ The partition's drop over its macro row is drawn in the following maps (red
 at the partition's 0.5%). Each register file is one point of the analysis,
 at 0.05%; the worst cells, at 0.20%, lie by the inner edge.
 
-.. image:: ir_adapter_vdd.png
+.. image:: ir_adapter_vdd_closure-1.png
 
-.. image:: ir_adapter_vss.png
+.. image:: ir_adapter_vss_closure-1.png
 
-.. image:: dpoa_adapter_routed.png
+.. image:: dpoa_adapter_routed_closure-1.png
 
 The rebuilt partition was also timed flat inside the routed top of run
 top-signoff-3, whose partition ports it keeps: ``scripts/flat_timing.sh``
@@ -196,7 +196,7 @@ at the fast corner in shift against a minimum of 0, so spine inputs now take
 -15 ps (not yet run). The drop analysis of run grid-1 had read 0.84% and
 0.80% for this grid at 23.6 mW a partition on the old placement.
 
-.. image:: dpoa_top_routed.png
+.. image:: dpoa_top_routed_closure-1.png
 
 5 CI
 ====

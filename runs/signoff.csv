@@ -1,30 +1,30 @@
 name,figure,value
 dpoa_adapter,bench_latency_cycles,13
 dpoa_adapter,bench_link_gbps,143.98
-dpoa_adapter,cell_area_um2,1705.71
+dpoa_adapter,cell_area_um2,1755.8
 dpoa_adapter,core_area_um2,7121.57
 dpoa_adapter,die_area_um2,7655.32
 dpoa_adapter,excepted_endpoints,8
 dpoa_adapter,exceptions,4
-dpoa_adapter,hold_slack_ns,0.012785
+dpoa_adapter,hold_slack_ns,0.01207
 dpoa_adapter,period_ns,0.8889
-dpoa_adapter,power_mw,71.0611
-dpoa_adapter,setup_slack_ns,0.015992
-dpoa_adapter,synth_cells,9652
+dpoa_adapter,power_mw,23.5861
+dpoa_adapter,setup_slack_ns,0.021737
+dpoa_adapter,synth_cells,9676
 dpoa_adapter,timed_endpoints,7988
-dpoa_adapter,wire_length_um,141589
+dpoa_adapter,wire_length_um,147366
 dpoa_top,bench_latency_cycles,13
 dpoa_top,bench_link_gbps,143.98
-dpoa_top,cell_area_um2,2584.77
+dpoa_top,cell_area_um2,2614.22
 dpoa_top,core_area_um2,41542.5
 dpoa_top,die_area_um2,42467.2
 dpoa_top,excepted_endpoints,772
 dpoa_top,exceptions,12
-dpoa_top,hold_slack_ns,0.0094
+dpoa_top,hold_slack_ns,0.01162
 dpoa_top,max_delays_ns,0.8889
 dpoa_top,period_ns,0.8889
-dpoa_top,power_mw,288.143
-dpoa_top,setup_slack_ns,0.030162
+dpoa_top,power_mw,98.2804
+dpoa_top,setup_slack_ns,0.005724
 dpoa_top,synth_cells,15905
 dpoa_top,timed_endpoints,13864
-dpoa_top,wire_length_um,128673
+dpoa_top,wire_length_um,131192
