@@ -209,3 +209,88 @@ RR-6  6.2 mW a macro did not follow from 1.345 pJ a clock   minor     The view's
       edge, and the gated load behind the 150 mW sizing               edge (6.05 mW, 6.2 mW with the data pins), and the    records)
       was not derived.                                                load is measured on the gated netlists.
 ====  ====================================================  ========  ====================================================  ==========================================
+
+6 Covers on the release
+=======================
+
+Each row above was checked against the release: run closure-2 (one ``make
+signoff`` of both levels from a clean clone of commit 0610e57) and the
+release runs release-1.0 on its databases, with CI run ci-8 for the checks
+that CI runs. The following table gives each row's cover and whether it
+passed there. Figures are in ``runs/closure-2.rst``.
+
+=====  ============================================  ====================================================
+ID     Cover                                         Result on the release
+=====  ============================================  ====================================================
+DR-1   ``test=workload``, goal bench_link_gbps       passed: 143.98 Gb/s, goal met at the top (closure-2,
+                                                     release-1.0)
+DR-2   ``test=latency``, goal                        passed: 13 cycles, goal met (closure-2, release-1.0)
+       bench_max_latency_cycles
+DR-3   lane-valid assertion on every run             passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+DR-4   ``test=core_reset``, credit assertion         passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+DR-5   ``test=reconfig``, credit assertion           passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+DR-6   ``test=apb_reset``, ``test=core_reset``,      passed: bench (closure-2, release-1.0) and
+       four-state reset simulation                   RESET_XSIM PASS (closure-2)
+DR-7   reset-edge assertions, first-cycle accesses   passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+DR-8   ``test=errors``                               passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+DR-9   elaboration, short simulation and cell count  passed in CI (run ci-8)
+       at STREAMS 2 and 3
+DR-10  ``signoff`` ir at both levels                 passed: 0.20% / 0.13% and 0.74% / 1.15% (closure-2)
+DR-11  floorplan check script                        passed: 15 of 15 (closure-2)
+DR-12  placed timing, flat timing across both        passed: flat timing +5.7 ps setup, +11.6 ps hold
+       levels                                        (closure-2)
+DR-13  floorplan check script                        passed: 15 of 15 (closure-2)
+DR-14  insertion delay and skew script               passed: 515.8 ps, 82.2 ps over 8,225 sinks
+                                                     (closure-2)
+DR-15  the top's global route                        passed: 0 overflow (closure-2)
+SR-1   ``test=reconfig``, credit assertion           passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+SR-2   ``test=core_reset``, ``test=reconfig``        passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+SR-3   ``test=apb_reset``                            passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+SR-4   ``test=reconfig``                             passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+SR-5   four-state reset simulation                   passed: RESET_XSIM PASS (closure-2)
+SR-6   ``signoff`` timing at both corners, flat      passed: slack at both levels, flat timing
+       timing                                        (closure-2, release-1.0)
+AR-1   ``test=reconfig`` and a model test            passed: bench (closure-2) and model tests (ci-8)
+AR-2   ``test=reconfig``                             passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+AR-3   credit assertion on every run                 passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+AR-4   ``test=apb_reset``                            passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+AR-5   ``test=core_reset`` with a 1 ns pulse         passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+AR-6   ``test=core_reset`` with a 1 ns pulse,        passed: ``signoff`` bench at both levels (closure-2,
+       credit assertion                              release-1.0)
+AR-7   top placement utilization, floorplan check    passed: 15 of 15 (closure-2)
+       script
+AR-8   partition port budgets, flat timing           passed: ``signoff`` slack of the partition, flat
+                                                     timing and 0 of 136 budget rows over (closure-2)
+AR-9   ``test=reconfig`` and a model test            passed: bench (closure-2) and model tests (ci-8)
+AR-10  ``test=reconfig``                             passed: ``signoff`` bench at both levels (closure-2,
+                                                     release-1.0)
+CR-1   clock insertion and skew script               passed: 82.2 ps over 8,225 sinks (closure-2)
+CR-2   ``signoff`` ir                                passed: 0.20% partition, 0.74% / 1.15% top
+                                                     (closure-2)
+CR-3   floorplan check script                        passed: 15 of 15 (closure-2)
+CR-4   run records synth-1 and top-signoff-1         a document, not a check: not run again
+CR-5   the top's global route                        passed: 0 overflow (closure-2)
+CR-6   ``signoff`` ir on both rails at the top       passed: 0.74% and 1.15% (closure-2, release-1.0)
+RR-1   bench runs, register-file clock checks,       passed: bench, gatesim (closure-2, release-1.0); the
+       gate-level simulation                         partition bench counts only outside a release
+RR-2   ``signoff`` ir at the top on the final        passed: 0.74% and 1.15% (closure-2)
+       database
+RR-3   ``scripts/partition_budgets.sh --check``      passed: 0 of 136 rows over (closure-2)
+RR-4   the budget script                             passed: scan inputs 11.0 ps to spare (closure-2)
+RR-5   the grid of the final database, ``signoff``   passed: grid and ir (closure-2, release-1.0)
+       ir
+RR-6   ``signoff`` power at both levels              passed: 23.6 and 98.3 mW (closure-2)
+=====  ============================================  ====================================================

@@ -587,8 +587,8 @@ lost. This is an RTL change after the freeze of Section 7.6, made because the
 power and IR reports of run top-signoff-3 read 262 of 288 mW in the register
 files. Each gate stands in the row strip beside its macro's clock pins and
 drives that pin through a BUFx8. The macro pins then sit at the late end of
-the registers' range, 508.2 to 529.8 ps against 492.9 to 528.5 ps for the
-partition flops at the slow corner (run closure-1), within the bars of
+the registers' range, 484.2 to 514.2 ps against 474.5 to 515.6 ps for the
+partition flops at the slow corner (run closure-2), within the bars of
 Section 7.3.
 
 7.2 Floorplan
@@ -624,11 +624,15 @@ the earliest and the latest partition sink, with 10 ps kept for the
 difference between routed trees, and at most 585 ps against 595 ps. The
 partition sinks reached 450 to 485 ps across the four instances in run
 top-signoff-3, which sets a window of 395 to 540 ps, and 492.9 to 529.8 ps in
-run closure-1 (a trunk of 205 ps), which sets 440 to 583 ps. The first plan's
-420 to 500 ps was a placement target, not a bound. The top's flops reached
-467.6 to 512.9 ps in run top-signoff-3 and 471.9 to 504.4 ps in run
-closure-1, inside both windows, with spreads of 62.9 and 58.0 ps over both
-levels.
+run closure-1 (a trunk of 205 ps), which sets 440 to 583 ps, and 474.5 to
+515.6 ps in run closure-2 (a trunk of 178 ps), which sets 426 to 564 ps.
+The first plan's 420 to 500 ps was a placement target, not a bound. The
+top's flops reached 467.6 to 512.9 ps in run top-signoff-3, 471.9 to 504.4
+ps in run closure-1 and 433.6 to 515.8 ps in run closure-2, each inside its
+own window, with spreads of 62.9, 58.0 and 82.2 ps over both levels. The
+earliest top flops of closure-2 are the input registers of one spine
+station (``gen_spine[1]``), the latest the configuration engine's path
+table.
 
 Port budgets count from the mean clock arrival at the port registers, while
 the neighbours' flops see 595 ps. The constraints therefore add the
@@ -647,30 +651,37 @@ the unshared clock path and the 5% derate on the data path itself. That gives
 the partition's maximum port delays of 431 ps (spine) and 400 ps (lanes).
 
 The two rows and the two orientations see different arrivals at the same
-partition pins, so every port group was measured in each of the four
-instances of the assembled top (``scripts/partition_budgets.sh`` on the
-databases of run top-signoff-3). A figure is the input or output delay that
-an instance really sees, counted from its own mean register clock arrival:
-setup at the slow corner and hold at both corners. The budgets and the
-figures of the worst instance are listed in the following table (function
-mode; shift lies within 3 ps of it).
+partition pins, so every port group is measured in each of the four
+instances of the assembled top (``scripts/partition_budgets.sh``, first on
+the databases of run top-signoff-3, now on every final layout). A figure is
+the input or output delay that an instance really sees, counted from its own
+mean register clock arrival: setup at the slow corner and hold at both
+corners, in function and shift mode. The plan's budgets were 431 ps (spine)
+and 400 ps (lanes) for setup and 0 for every hold minimum but the lanes'.
+The budgets and the figures of the worst instance and mode on the layouts
+of run closure-2 are listed in the following table (setup in function mode;
+shift mode has 60% of its 10 ns period). The lanes' hold minimum is the
+neighbour offset of Section 7.3, so it follows the corner and the mode.
 
-==========  ======  ======  ==========  =========  =========  =========  ======
-Group       Check   Corner  Instance    Measured   Old        Budget     Margin
-==========  ======  ======  ==========  =========  =========  =========  ======
-spine in    setup   slow    u_adapter3  348.2 ps   431 ps     431 ps     82.8
-spine in    hold    fast    u_adapter3  24.9 ps    0 ps       -15 ps     39.9
-rst_n       setup   slow    u_adapter3  341.2 ps   431 ps     431 ps     89.8
-spine out   setup   slow    u_adapter3  72.0 ps    431 ps     431 ps     359.0
-spine out   hold    slow    u_adapter0  -74.9 ps   0 ps       -100 ps    25.1
-spine out   hold    fast    u_adapter0  -44.1 ps   0 ps       -60 ps     15.9
-lanes       setup   slow    u_adapter3  378.6 ps   400 ps     400 ps     21.4
-lanes       hold    slow    u_adapter2  -79.1 ps   -125.1 ps  -125.1 ps  46.0
-lanes       hold    fast    u_adapter2  -50.3 ps   -72.4 ps   -72.4 ps   22.1
-scan in     hold    fast    u_adapter1  0.7 ps     0 ps       -15 ps     15.7
-scan out    hold    slow    u_adapter3  -56.5 ps   0 ps       -90 ps     33.5
-scan out    hold    fast    u_adapter3  -37.2 ps   0 ps       -54 ps     16.8
-==========  ======  ======  ==========  =========  =========  =========  ======
+=========  =====  ======  =====  ==========  ========  =========  ======
+Group      Check  Corner  Mode   Instance    Measured  Budget     Margin
+=========  =====  ======  =====  ==========  ========  =========  ======
+spine in   setup  slow    func   u_adapter1  325.2 ps  431 ps     105.8
+spine in   hold   slow    func   u_adapter1  0.6 ps    -15 ps     15.6
+spine in   hold   fast    shift  u_adapter1  -14.6 ps  -15 ps     0.4
+rst_n      setup  slow    func   u_adapter1  308.7 ps  431 ps     122.3
+rst_n      hold   fast    shift  u_adapter0  24.4 ps   -15 ps     39.4
+spine out  setup  slow    func   u_adapter3  135.4 ps  431 ps     295.6
+spine out  hold   slow    shift  u_adapter2  -45.9 ps  -100 ps    54.1
+spine out  hold   fast    func   u_adapter2  -23.0 ps  -60 ps     37.0
+lanes      setup  slow    func   u_adapter2  381.1 ps  400 ps     18.9
+lanes      hold   slow    shift  u_adapter1  -67.9 ps  -117.3 ps  49.5
+lanes      hold   fast    func   u_adapter1  -36.8 ps  -66.1 ps   29.3
+scan in    hold   slow    func   u_adapter1  2.6 ps    -15 ps     17.6
+scan in    hold   fast    shift  u_adapter1  -4.0 ps   -15 ps     11.0
+scan out   hold   slow    shift  u_adapter3  -41.2 ps  -90 ps     48.8
+scan out   hold   fast    func   u_adapter3  -25.8 ps  -54 ps     28.2
+=========  =====  ======  =====  ==========  ========  =========  ======
 
 The spine and scan outputs needed up to 75 ps more hold than the partition
 assumed, because the top's spine and scan registers are clocked after the
@@ -683,8 +694,9 @@ top read hold 7.2 ps lower than the partition alone (run top-signoff-3), so
 the partition repairs hold on extracted wires up to 12 ps. The table is
 measured again on every final layout by ``make signoff``. On the rebuilt
 layout of run closure-1 a spine input of u_adapter2 arrived 1.8 ps before
-the mean at the fast corner in shift, so spine inputs are kept 15 ps apart
-as well.
+the mean at the fast corner in shift, so spine inputs take -15 ps as well.
+On run closure-2 no row is over; the thinnest is that group's hold in shift
+at the fast corner, 0.4 ps over its budget (``in_data[0]`` of u_adapter1).
 
 SLVT cells stay at or below 35% of the cells at each level.
 
@@ -821,5 +833,6 @@ M9       --                              three 1.6 um straps 4.2 um
 
 The top's own straps stop at the partitions on M1 to M6, and the power
 stage fails if one crosses a partition. Sign-off read 0.74% on VDD and
-0.96% on VSS at 98.2 mW with partitions of 23.6 mW (run closure-1); the maps
-of each rail, over the macro rows too, are in that run's record.
+0.96% on VSS at 98.2 mW with partitions of 23.6 mW (run closure-1), and
+0.74% and 1.15% at 98.3 mW on the release layout (run closure-2); the maps
+of each rail, over the macro rows too, are in those runs' records.

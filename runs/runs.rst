@@ -44,6 +44,12 @@ closure-1          partition  SIGNOFF FAIL        +22.9     0         +12.2   0 
 closure-1          top        SIGNOFF FAIL [2]_   +24.7     0         +8.4    0         0    80.2% [1]_   ``closure-1.rst``
 ci-6               both       CI, clean clone     --        --        --      --        --   --           ``closure-1.rst``
 ci-7               both       CI, clean clone     --        --        --      --        --   --           ``closure-1.rst``
+route-trial-1      partition  detailed route      +38.5     0         +7.8    0         0    57%          ``closure-2.rst``
+closure-2          partition  SIGNOFF PASS        +21.7     0         +12.1   0         0    57.3%        ``closure-2.rst``
+closure-2          top        SIGNOFF PASS        +5.7      0         +11.6   0         0    80.3% [1]_   ``closure-2.rst``
+release-1.0        partition  SIGNOFF PASS        +21.7     0         +12.1   0         0    57.3%        ``closure-2.rst``
+release-1.0        top        SIGNOFF PASS        +5.7      0         +11.6   0         0    80.3% [1]_   ``closure-2.rst``
+ci-8               both       CI, clean clone     --        --        --      --        --   --           ``closure-2.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

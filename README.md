@@ -11,66 +11,92 @@ ingress, credit return, APB registers and the clock-domain crossings.
 
 ![Routed top level: four partitions, the spine and the east-west channel](runs/dpoa_top_routed.png)
 
-The block is **not signed off**. The closure changes (register-file clock
-gates, a power grid sized from the bump current, partition budgets measured
-on the assembled top) are in, and both levels were rebuilt from a clean
-clone to GDS (run closure-1). The top's sign-off on that rebuild passes
-timing, DRC, LVS, routing and its static drop (0.74% and 0.96% against
-2.0%, down from 22.8% and 20.4%), and failed only on items of the run itself
-(a stale pending row, the level check and the record). The partition's ends
-`SIGNOFF FAIL` on three items listed below; its last `SIGNOFF PASS` (run
-adapter-signoff-3) predates the clock gates. The RTL changed once after its
-freeze at commit 3e86866, at commit 154dd49 for the clock gates
-(specification Section 7.6); the die stays at 276.912 x 153.36 um (42,467
+Release 1.0 is **signed off at both levels**: one uninterrupted `make
+signoff` from a clean clone of commit 0610e57 with an empty `build/` and 8
+threads (run closure-2) ended `SIGNOFF PASS` for `dpoa_adapter` and for
+`dpoa_top` with every project script passing, and `signoff run --release`
+on the same build ended `SIGNOFF PASS` at both levels (run release-1.0).
+The records are in `runs/closure-2.rst`. The RTL changed once after its
+freeze at commit 3e86866, at commit 154dd49 for the register files' clock
+gates (specification Section 7.6); the die is 276.912 x 153.36 um (42,467
 um2).
+
+## Release note: version 1.0
+
+- Version 1.0, release commit 0610e57. The commits after it change only
+  documents and run records (among them `runs/signoff.csv` from the
+  recorded runs of closure-2).
+- Signed off: `dpoa_adapter` and `dpoa_top`, `SIGNOFF PASS` in the recorded
+  runs of closure-2 (27 and 28 checks passed) and in the release runs
+  release-1.0 (28 and 29 passed, with the record). Not applicable in both:
+  lock (the clean clone has no lock folder beside it; `signoff lock` in
+  the working tree gave LOCK PASS), frozen, antenna (the kit has no
+  antenna rules), rebuilt (no committed views), faults (none listed).
+- The project's own scripts on closure-2's databases all passed: flat
+  timing, clock insertion and skew, partition budgets in each instance,
+  floorplan, SLVT share, scan shift of 19 chains and four-state reset.
+- `make views` writes the hand-off views of both levels (GDS, LEF, Liberty
+  at SS, TT and FF, netlist, SPEF, the SDC of each mode); they are built,
+  not committed, and listed in `doc/integration.rst`.
+
+Listed misses and weaknesses, each with its figure and cause:
+
+- Top mutants 7 and 25 survive (28 of 30 caught, bar 26): they change the
+  drop of a word at a full partition buffer, which no input at the top can
+  reach, so they are equivalent at the top (argument in
+  `runs/closure-1.rst`, Section 3). The partition's bench catches both.
+- At a release only each level's design bench counts. By it the partition
+  leaves survivors 5, 23, 97, 98, 101 and 109 (28 of 30 and 16 of 20, bars
+  26 and 14) and the top survivor 11 as well (27 of 30); the partition
+  bench and the register-file clock checks, which the release does not
+  count, catch all seven.
+- Small margins: the top's setup slack is +5.7 ps at SS (a credit-return
+  path); the spine inputs' hold in shift at FF has 0.4 ps over its -15 ps
+  budget (`in_data[0]` of u_adapter1); the clock spread across both levels
+  is 82.2 ps of the 100 ps bar.
+- Estimates: the register file has one typical timing view, used at every
+  corner, so its read paths, its arcs in the partition's Liberty views and
+  its share of power and drop (2 mW per macro added by the limits) are
+  estimates. Power is from a zero-delay workload run, so glitch power is
+  left out.
+- The bump array and 10 um pads behind the top's drop figures are
+  assumptions for the integrator to confirm (`doc/integration.rst`).
+- The cell count is about two thirds of the plan's 109,000 at the largest
+  accepted `STREAMS` (4); nothing was added to reach a size
+  (`runs/synth-1.rst`).
 
 ## Targets
 
-The targets of the statement of work against the latest measured figures,
-all from run closure-1 (partition stages at commit 561e5ee, top after
-them) unless another run is named. Runs are recorded in `runs/`.
+The targets of the statement of work against the release run. All
+figures are from run closure-2 (commit 0610e57), whose databases the
+release runs judged. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, slack >= 0 | partition +22.9 ps, top +24.7 ps, flat +22.9 ps | closure-1 |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.2 ps, top +8.4 ps, flat +11.6 ps (FF) | closure-1 |
-| APB clock, asynchronous | 10 ns | met; crossings listed and passed | closure-1 |
-| Scan shift, both clocks | 100 MHz | shift mode timed at every corner; all 19 chains shift at gate level on the final netlists | closure-1 |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 529.8 ps latest of 8,225 clk sinks (SS) | closure-1 |
-| Skew across both levels | <= 100 ps | 58.0 ps | closure-1 |
-| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset; met | closure-1 |
-| Lane output delay | 360 ps | in the constraints; met | closure-1 |
-| APB input and output delay | 5 ns | in the constraints; met | closure-1 |
-| SLVT share | <= 35% of cells | 0% at both levels (LVT and RVT only) | closure-1 |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.20% VDD, 0.14% VSS; top 0.74% VDD, 0.96% VSS (22.8% and 20.4% before) | closure-1, top-signoff-3 |
-| Power under the workload, SS | -- | 98.2 mW for the block, 23.6 mW a partition (288 and 71.1 mW before the clock gates) | closure-1, top-signoff-3 |
-| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | closure-1 |
-| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | closure-1 |
-| Size | about 109,000 cells, 32 macros | 70,283 cells after layout (4 x 12,789 + 19,127), 32 macros | closure-1 |
-| Coverage of the RTL | 90% of lines and branches | top 99.9% and 99.7%, partition 100% and 100% | closure-1 |
-| Flat timing across both levels | met | met at SS and FF in func and shift (`scripts/flat_timing.sh`) | closure-1 |
-
-The cell count is about two thirds of the plan's at the largest accepted
-`STREAMS` (4). The reasons are in `runs/synth-1.rst`; nothing was added to
-reach a size.
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, slack >= 0 | partition +21.7 ps, top +5.7 ps, flat +5.7 ps | closure-2 |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | closure-2 |
+| APB clock, asynchronous | 10 ns | met; crossings listed and passed | closure-2 |
+| Scan shift, both clocks | 100 MHz | shift mode timed at every corner; all 19 chains shift at gate level on the final netlists | closure-2 |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | closure-2 |
+| Skew across both levels | <= 100 ps | 82.2 ps | closure-2 |
+| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset; met | closure-2 |
+| Lane output delay | 360 ps | in the constraints; met | closure-2 |
+| APB input and output delay | 5 ns | in the constraints; met | closure-2 |
+| SLVT share | <= 35% of cells | 0% of 71,840 cells (LVT and RVT only) | closure-2 |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.20% VDD, 0.13% VSS; top 0.74% VDD, 1.15% VSS | closure-2 |
+| Power under the workload, SS | -- | 98.3 mW for the block, 23.6 mW a partition | closure-2 |
+| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | closure-2 |
+| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | closure-2 |
+| Size | about 109,000 cells, 32 macros | 71,840 cells after layout (4 x 13,158 + 19,208), 32 macros | closure-2 |
+| Coverage of the RTL | 90% of lines and branches | top 99.9% and 99.7%, partition 100% and 100% | closure-2 |
+| Flat timing across both levels | met | met at SS and FF in func and shift (`scripts/flat_timing.sh`) | closure-2 |
+| Partition budgets in all four instances | met | 0 of 136 instance rows over (`scripts/partition_budgets.sh`) | closure-2 |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
-
-- Partition routing: one M4 spacing marker between a register file's
-  obstruction and the wire of its output `rd_data[56]`.
-- Partition clocks: 60.27 ps of clock-pin slew at the typical corner on 4
-  of 1,615 pins behind the ingress clock gate, against 60 ps.
-- Partition electrical: seven pins at 325.7 ps against the 320 ps slew
-  limit; the ECO stage now sizes such drivers (not yet run).
-- Partition budgets (`scripts/partition_budgets.sh`): one of 136 instance
-  rows 1.8 ps over; spine inputs now take -15 ps (not yet run).
-- Two top mutants (7 and 25) survive: they change the drop of a word at a
-  full partition buffer, which no input at the top reaches (the argument is
-  in `runs/closure-1.rst`). The partition's own bench catches both.
-- One uninterrupted `make signoff` with both runs recorded, and the release
-  (version 1.0), have not been made.
+`signoff/pending` is empty: no sign-off check is open. What stays listed is
+in the release note above (two equivalent top mutants, the survivors of the
+design benches alone, small margins and the estimates).
 
 ## Tools
 
@@ -94,9 +120,9 @@ partition with the floorplan check, and `signoff run --early` on both levels.
 It ends with a line `ci: N passed, M failed`. A run of one of the project's
 own checks that fails and stands in `signoff/pending` is printed as open and
 counted neither as passed nor as failed. On a clean clone it took 13 to 17 minutes
-with 4 threads and passed every step (runs ci-4 to ci-6). The back end, the whole
-sign-off runs and the measurements across the levels take about three hours
-with 8 threads and run from `make signoff`, outside CI.
+with 4 threads and passed every step (runs ci-4 to ci-8). The back end, the whole
+sign-off runs and the measurements across the levels took 2 h 40 min with 8
+threads in run closure-2 and run from `make signoff`, outside CI.
 
 ## Build
 
