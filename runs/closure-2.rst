@@ -259,4 +259,11 @@ against the -15 ps budget, 0.4 ps to spare. The table is in
 6 CI
 ====
 
-CI_LINES
+``.ci/run`` on a clean clone of commit a24930c with an empty HOME and 4
+threads (run ci-8) ended::
+
+   ci: 9 passed, 0 failed
+
+in 791 s (13 min 11 s): the function checks took 312 s (top) and 226 s
+(partition), the ``STREAMS`` check 121 s and the flow through global
+placement 79 s. The commits after a24930c change only documents.
