@@ -74,7 +74,8 @@ pad stand 4.2 um apart, within the 10 um pad.
 3 Straps over the south partitions
 ==================================
 
-``dpoa_top_routed.png`` of run top-signoff-3 shows horizontal straps about
+The layout picture of run top-signoff-3 (since replaced by later runs'
+pictures) showed horizontal straps about
 5 um apart over the south partitions and none over the north ones. They
 were the top's own M6 straps (0.288 um pairs every 5.4 um, meant for the
 spine and margins). pdngen left them across the south pair, where the
