@@ -6,13 +6,31 @@ NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD     ?= build
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+# 1125 (1.125 GHz) is the default.  Another grade builds in a folder of its
+# own and takes its settings and constraints from flow/grade_<GRADE>/, which
+# no other grade reads, so the default grade's stamps stay as they are.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+BUILD         ?= build
+FLOW_DIR      := flow
+CONFIG_SUFFIX :=
+else
+ifeq ($(wildcard flow/grade_$(GRADE)/dpoa_adapter/setup.tcl),)
+$(error unknown speed grade $(GRADE))
+endif
+BUILD         ?= build/grade_$(GRADE)
+FLOW_DIR      := flow/grade_$(GRADE)
+CONFIG_SUFFIX := _$(GRADE)
+endif
 RTL_DIR   ?= rtl
 RTL_FILES ?= $(RTL_DIR)/dpoa_pkg.sv \
              $(sort $(filter-out $(RTL_DIR)/dpoa_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
-SDC_dpoa_adapter ?= flow/dpoa_adapter/constraints.sdc
-SDC_dpoa_top     ?= flow/dpoa_top/constraints.sdc
+SDC_dpoa_adapter ?= $(FLOW_DIR)/dpoa_adapter/constraints.sdc
+SDC_dpoa_top     ?= $(FLOW_DIR)/dpoa_top/constraints.sdc
 
 STAGE    := flow/lib/stage.sh
 SESSION  := flow/lib/platform.tcl flow/lib/session.tcl
@@ -26,14 +44,19 @@ PARTITION_VIEWS := $(ADAPTER_VIEWS)/dpoa_adapter.lef $(ADAPTER_VIEWS)/final.gds 
 
 all: adapter top
 
+# A grade's block files source or link the default grade's, which are then
+# inputs of its stages too
+grade_base = $(if $(filter flow,$(FLOW_DIR)),,$(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc)))
+
 # ---------------------------------------------------------------------------
 # Stages of one block: $(1) block, $(2) extra inputs of its physical stages
 # ---------------------------------------------------------------------------
 define block_rules
 $(1)_OUT   := $(BUILD)/$(1)
-$(1)_SETUP := flow/$(1)/setup.tcl
-$(1)_ENV   := env BLOCK_DIR=flow/$(1) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) NUM_CORES=$(NUM_CORES)
-$(1)_DEPS  := $$(SESSION) $$($(1)_SETUP) $$(SDC_$(1)) $(2)
+$(1)_DIR   := $(FLOW_DIR)/$(1)
+$(1)_SETUP := $$($(1)_DIR)/setup.tcl
+$(1)_ENV   := env BLOCK_DIR=$$($(1)_DIR) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) NUM_CORES=$(NUM_CORES)
+$(1)_DEPS  := $$(SESSION) $$($(1)_SETUP) $$(SDC_$(1)) $(2) $$(call grade_base,$(1))
 $(1)_BACK  := $$($(1)_DEPS) flow/lib/backend.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) power-$(1) place_global-$(1) place_detail-$(1) clock-$(1) \
@@ -49,12 +72,12 @@ synth-$(1):
 floorplan-$(1): synth-$(1)
 	@$(STAGE) $$($(1)_OUT)/2_floorplan.hash $$($(1)_OUT)/2_floorplan.odb \
 	  $$($(1)_OUT)/1_synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl \
-	  flow/$(1)/floorplan.tcl $$($(1)_DEPS) -- \
+	  $$($(1)_DIR)/floorplan.tcl $$($(1)_DEPS) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/2_floorplan.log flow/lib/floorplan.tcl
 
 power-$(1): floorplan-$(1)
 	@$(STAGE) $$($(1)_OUT)/3_power.hash $$($(1)_OUT)/3_power.odb \
-	  $$($(1)_OUT)/2_floorplan.odb flow/lib/power.tcl flow/$(1)/power.tcl $$($(1)_DEPS) -- \
+	  $$($(1)_OUT)/2_floorplan.odb flow/lib/power.tcl $$($(1)_DIR)/power.tcl $$($(1)_DEPS) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/3_power.log flow/lib/power.tcl
 
 place_global-$(1): power-$(1)
@@ -64,35 +87,35 @@ place_global-$(1): power-$(1)
 
 place_detail-$(1): place_global-$(1)
 	@$(STAGE) $$($(1)_OUT)/5_place_detail.hash $$($(1)_OUT)/5_place_detail.odb \
-	  $$($(1)_OUT)/4_place_global.odb flow/lib/place_detail.tcl flow/$(1)/eco.tcl $$($(1)_DEPS) -- \
+	  $$($(1)_OUT)/4_place_global.odb flow/lib/place_detail.tcl $$($(1)_DIR)/eco.tcl $$($(1)_DEPS) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/5_place_detail.log flow/lib/place_detail.tcl
 
 clock-$(1): place_detail-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_1_clock.hash $$($(1)_OUT)/6_1_clock.odb \
-	  $$($(1)_OUT)/5_place_detail.odb flow/lib/clock.tcl flow/$(1)/clock.tcl $$($(1)_BACK) -- \
+	  $$($(1)_OUT)/5_place_detail.odb flow/lib/clock.tcl $$($(1)_DIR)/clock.tcl $$($(1)_BACK) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_1_clock.log flow/lib/clock.tcl
 
 route_global-$(1): clock-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_2_route_global.hash $$($(1)_OUT)/6_2_route_global.odb \
-	  $$($(1)_OUT)/6_1_clock.odb flow/lib/route_global.tcl flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$($(1)_OUT)/6_1_clock.odb flow/lib/route_global.tcl $$($(1)_DIR)/route.tcl $$($(1)_BACK) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_2_route_global.log flow/lib/route_global.tcl
 
 route_detail-$(1): route_global-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_3_route_detail.hash $$($(1)_OUT)/6_3_route_detail.odb \
-	  $$($(1)_OUT)/6_2_route_global.odb flow/lib/route_detail.tcl flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$($(1)_OUT)/6_2_route_global.odb flow/lib/route_detail.tcl $$($(1)_DIR)/route.tcl $$($(1)_BACK) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_3_route_detail.log flow/lib/route_detail.tcl
 
 route-$(1): route_detail-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_4_route_repair.hash $$($(1)_OUT)/6_4_route_repair.odb \
 	  $$($(1)_OUT)/6_3_route_detail.odb flow/lib/route_repair.tcl flow/lib/extract.tcl \
-	  flow/lib/reroute.tcl $$(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  flow/lib/reroute.tcl $$(wildcard $$($(1)_DIR)/eco_route.tcl) $$($(1)_DIR)/route.tcl $$($(1)_BACK) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_4_route_repair.log flow/lib/route_repair.tcl
 
 route_eco-$(1): route-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_5_route_eco.hash $$($(1)_OUT)/6_5_route_eco.odb \
 	  $$($(1)_OUT)/6_4_route_repair.odb flow/lib/route_eco.tcl flow/lib/reroute.tcl \
-	  $$(wildcard flow/$(1)/eco_route.tcl) \
-	  flow/$(1)/route.tcl $$($(1)_BACK) -- \
+	  $$(wildcard $$($(1)_DIR)/eco_route.tcl) \
+	  $$($(1)_DIR)/route.tcl $$($(1)_BACK) -- \
 	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_5_route_eco.log flow/lib/route_eco.tcl
 
 finish-$(1): route_eco-$(1)
@@ -166,7 +189,7 @@ define mode_rules
 .PHONY: modes_$(2)-$(1)
 modes_$(2)-$(1): views-$(1)
 	@$(STAGE) $(BUILD)/$(1)/views/modes_$(2).hash $(BUILD)/$(1)/views/$(1)_$(2).sdc \
-	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/$(1)/$(2).sdc \
+	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(FLOW_DIR)/$(1)/$(2).sdc \
 	  flow/lib/views_modes.tcl $$($(1)_BACK) -- \
 	  $$($(1)_ENV) VIEW_MODE=$(2) $(OPENROAD) -log $(BUILD)/$(1)/views/modes_$(2).log \
 	  flow/lib/views_modes.tcl
@@ -187,33 +210,33 @@ views: views-dpoa_adapter views-dpoa_top $(MODE_VIEWS)
 # out.  Every step runs, and the target fails if any of them did.
 signoff: views
 	@status=0; \
-	signoff run signoff/dpoa_adapter.toml --record || status=1; \
-	signoff run signoff/dpoa_top.toml --record || status=1; \
+	signoff run signoff/dpoa_adapter$(CONFIG_SUFFIX).toml --record || status=1; \
+	signoff run signoff/dpoa_top$(CONFIG_SUFFIX).toml --record || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
 flat_timing: views
-	bash scripts/flat_timing.sh
+	bash scripts/flat_timing.sh --grade $(GRADE)
 
 clock_tree: views
-	bash scripts/clock_tree.sh
+	bash scripts/clock_tree.sh --grade $(GRADE)
 
 measure: views
 	@status=0; \
-	bash scripts/flat_timing.sh || status=1; \
-	bash scripts/clock_tree.sh || status=1; \
-	bash scripts/partition_budgets.sh --check || status=1; \
-	python3 scripts/check_floorplan.py $(BUILD) || status=1; \
+	bash scripts/flat_timing.sh --grade $(GRADE) || status=1; \
+	bash scripts/clock_tree.sh --grade $(GRADE) || status=1; \
+	bash scripts/partition_budgets.sh --grade $(GRADE) --check || status=1; \
+	python3 scripts/check_floorplan.py --grade $(GRADE) $(BUILD) || status=1; \
 	python3 scripts/slvt_share.py --adapter $(BUILD)/dpoa_adapter/6_final.v \
 	  --top $(BUILD)/dpoa_top/6_final.v || status=1; \
-	bash scripts/scan_shift.sh --adapter $(BUILD)/dpoa_adapter/6_final.v \
+	bash scripts/scan_shift.sh --grade $(GRADE) --adapter $(BUILD)/dpoa_adapter/6_final.v \
 	  --top $(BUILD)/dpoa_top/6_final.v || status=1; \
-	bash scripts/reset_xsim.sh --adapter $(BUILD)/dpoa_adapter/6_final.v \
+	bash scripts/reset_xsim.sh --work $(BUILD)/checks/reset_xsim --adapter $(BUILD)/dpoa_adapter/6_final.v \
 	  --top $(BUILD)/dpoa_top/6_final.v || status=1; \
 	exit $$status
 
 check:
-	python3 scripts/check_floorplan.py $(BUILD)
+	python3 scripts/check_floorplan.py --grade $(GRADE) $(BUILD)
 
 images:
 	$(dpoa_adapter_ENV) $(OPENROAD) flow/lib/image.tcl
@@ -222,4 +245,4 @@ images:
 # Partition through global placement, held to the floorplan and scan targets,
 # and the top's netlist for its early sign-off
 ci-place: place_global-dpoa_adapter synth-dpoa_top
-	python3 scripts/check_floorplan.py $(BUILD)
+	python3 scripts/check_floorplan.py --grade $(GRADE) $(BUILD)

@@ -2,16 +2,24 @@
 # ============================================================================
 # check_floorplan.py : floorplan and scan targets of both levels
 # ============================================================================
-"""Usage: check_floorplan.py [BUILD] [--odb BLOCK=FILE]...
+"""Usage: check_floorplan.py [BUILD] [--grade G] [--odb BLOCK=FILE]...
 
 Reads the latest database of each level under BUILD (default build) and the
 flow settings, and prints one PASS, FAIL or SKIP line per check.  Exits 1
-when any check fails or when no level has a database.
+when any check fails or when no level has a database, and 2 on an unknown
+speed grade.
+
+  --grade G  speed grade (default 1125).  Another grade reads its settings
+             from flow/grade_G, and BUILD defaults to build/grade_G.
 """
 
 import os
 import re
 import sys
+
+if any(argument in ("-h", "--help") for argument in sys.argv[1:]):
+    print(__doc__.strip())
+    sys.exit(0)
 
 try:
     import odb
@@ -57,10 +65,15 @@ def um(dbu):
 # ---------------------------------------------------------------------------
 # Settings and databases
 # ---------------------------------------------------------------------------
-def read_settings(block):
+def read_settings(path):
     settings = {}
-    with open(os.path.join(ROOT, "flow", block, "setup.tcl")) as handle:
+    with open(path) as handle:
         for line in handle:
+            # A grade's settings source the default grade's, by a path from
+            # the repository root, where the flow runs
+            sourced = re.match(r"^source\s+(\S+)\s*$", line)
+            if sourced:
+                settings.update(read_settings(os.path.join(ROOT, sourced.group(1))))
             found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2).strip("{}")
@@ -262,9 +275,8 @@ def check_chains(level, block, settings, expected):
 # ---------------------------------------------------------------------------
 # Partition
 # ---------------------------------------------------------------------------
-def check_partition(path, stage):
+def check_partition(path, stage, settings):
     level = PARTITION
-    settings = read_settings(level)
     block = load(path)
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -393,9 +405,8 @@ def check_partition(path, stage):
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-def check_top(path, stage):
+def check_top(path, stage, settings):
     level = "dpoa_top"
-    settings = read_settings(level)
     block = load(path)
     die = block.getDieArea()
     print(f"{level}: {stage} ({path})")
@@ -480,7 +491,8 @@ def check_top(path, stage):
 
 
 def main(argv):
-    build = os.path.join(ROOT, "build")
+    build = None
+    grade = "1125"
     overrides = {}
     arguments = list(argv)
     while arguments:
@@ -488,8 +500,20 @@ def main(argv):
         if argument == "--odb":
             block, _, path = arguments.pop(0).partition("=")
             overrides[block] = path
+        elif argument == "--grade":
+            grade = arguments.pop(0)
         else:
             build = argument
+
+    flow_dir = os.path.join(ROOT, "flow")
+    grade_build = os.path.join(ROOT, "build")
+    if grade != "1125":
+        flow_dir = os.path.join(ROOT, "flow", f"grade_{grade}")
+        grade_build = os.path.join(ROOT, "build", f"grade_{grade}")
+        if not os.path.isdir(flow_dir):
+            print(f"ERROR: unknown speed grade {grade}, there is no {os.path.relpath(flow_dir, ROOT)}", file=sys.stderr)
+            return 2
+    build = build or grade_build
 
     levels = 0
     for block, check in ((PARTITION, check_partition), ("dpoa_top", check_top)):
@@ -504,7 +528,7 @@ def main(argv):
             report("FAIL", block, "database", f"{path} does not exist")
             continue
         levels += 1
-        check(path, stage)
+        check(path, stage, read_settings(os.path.join(flow_dir, block, "setup.tcl")))
 
     print(f"{results['PASS']} passed, {results['FAIL']} failed, {results['SKIP']} skipped")
     return 0 if levels and not results["FAIL"] else 1

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: scripts/clock_tree.sh [--top-netlist V] [--top-spef SPEF] [--adapter-netlist V]
-                             [--adapter-spef SPEF] [--out DIR]
+usage: scripts/clock_tree.sh [--grade G] [--top-netlist V] [--top-spef SPEF]
+                             [--adapter-netlist V] [--adapter-spef SPEF] [--out DIR]
 
 Measures the propagated arrival of each clock at every flop and macro clock
 pin of dpoa_top and its four dpoa_adapter instances, with the extracted
@@ -17,6 +17,10 @@ one. Exits 0 when clk stays within the insertion and spread bars at the slow
 corner and every sink has an arrival, 1 on a miss and 2 when an input is
 missing or a report can't be read.
 
+  --grade G             speed grade (default 1125). Another grade takes its
+                        constraints and settings from flow/grade_G, and its
+                        default inputs and output folder lie under
+                        build/grade_G instead of build
   --top-netlist V       default build/dpoa_top/6_final.v
   --top-spef SPEF       default build/dpoa_top/6_final.spef
   --adapter-netlist V   default build/dpoa_adapter/6_final.v
@@ -25,14 +29,16 @@ missing or a report can't be read.
 EOF
 }
 
-top_netlist=build/dpoa_top/6_final.v
-top_spef=build/dpoa_top/6_final.spef
-adapter_netlist=build/dpoa_adapter/6_final.v
-adapter_spef=build/dpoa_adapter/6_final.spef
-out=build/clock_tree
+grade=1125
+top_netlist=
+top_spef=
+adapter_netlist=
+adapter_spef=
+out=
 
 while [ $# -gt 0 ]; do
   case "$1" in
+    --grade)           grade=$2; shift 2 ;;
     --top-netlist)     top_netlist=$2; shift 2 ;;
     --top-spef)        top_spef=$2; shift 2 ;;
     --adapter-netlist) adapter_netlist=$2; shift 2 ;;
@@ -47,6 +53,20 @@ error() {
   echo "clock_tree: ERROR: $*" >&2
   exit 2
 }
+
+# Speed grade
+build=build
+flow_dir=flow
+if [ "$grade" != 1125 ]; then
+  build=build/grade_$grade
+  flow_dir=flow/grade_$grade
+  [ -d "$flow_dir" ] || error "unknown speed grade $grade, there is no $flow_dir"
+fi
+top_netlist=${top_netlist:-$build/dpoa_top/6_final.v}
+top_spef=${top_spef:-$build/dpoa_top/6_final.spef}
+adapter_netlist=${adapter_netlist:-$build/dpoa_adapter/6_final.v}
+adapter_spef=${adapter_spef:-$build/dpoa_adapter/6_final.spef}
+out=${out:-$build/clock_tree}
 
 for file in "$top_netlist" "$top_spef" "$adapter_netlist" "$adapter_spef"; do
   [ -s "$file" ] || error "missing or empty input $file"
@@ -73,7 +93,7 @@ for corner in "${corners[@]}"; do
     env FLAT_CORNER="$corner" FLAT_MODE=func \
       FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="$top_spef" \
       FLAT_ADAPTER_NETLIST="$adapter_netlist" FLAT_ADAPTER_SPEF="$adapter_spef" \
-      FLAT_REPORTS="$out" \
+      FLAT_REPORTS="$out" FLAT_FLOW_DIR="$flow_dir" \
       sta -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > "$out/$corner.log" 2>&1
     echo "$? $((SECONDS - begin))" > "$out/$corner.status"
   ) &

@@ -36,8 +36,14 @@ set adapter_netlist [env_value FLAT_ADAPTER_NETLIST]
 set adapter_spef    [env_value FLAT_ADAPTER_SPEF]
 set report_dir      [env_value FLAT_REPORTS]
 
-set mode_sdc   $repo_dir/flow/dpoa_top/$mode.sdc
-set common_sdc $repo_dir/flow/dpoa_top/constraints.sdc
+# Settings and constraints of the speed grade, under flow by default
+set flow_dir $repo_dir/flow
+if {[info exists ::env(FLAT_FLOW_DIR)] && $::env(FLAT_FLOW_DIR) ne ""} {
+  set flow_dir [file join $repo_dir $::env(FLAT_FLOW_DIR)]
+}
+
+set mode_sdc   $flow_dir/dpoa_top/$mode.sdc
+set common_sdc $flow_dir/dpoa_top/constraints.sdc
 foreach file [list $top_netlist $top_spef $adapter_netlist $adapter_spef $mode_sdc $common_sdc] {
   if {![file isfile $file] || [file size $file] == 0} {
     fail "missing or empty input $file"
@@ -54,16 +60,21 @@ if {![dict exists $corner_tag $corner]} {
   fail "unknown corner $corner"
 }
 
-# Vt flavours and macros of both levels, each read from its own settings
+# Vt flavours and macros of both levels, each read from its own settings.
+# A grade's settings source the default grade's by a path from the
+# repository root, so they are read from there.
 set vt_used {}
 set macros_used {}
+set work_dir [pwd]
+cd $repo_dir
 foreach block {dpoa_adapter dpoa_top} {
   set settings [interp create]
-  $settings eval [list source $repo_dir/flow/$block/setup.tcl]
+  $settings eval [list source $flow_dir/$block/setup.tcl]
   lappend vt_used {*}[$settings eval set vt_list]
   lappend macros_used {*}[$settings eval set macros]
   interp delete $settings
 }
+cd $work_dir
 set vt_used [lsort -unique $vt_used]
 set macros_used [lsort -unique $macros_used]
 

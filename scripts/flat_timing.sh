@@ -7,14 +7,18 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: scripts/flat_timing.sh [--top-netlist V] [--top-spef SPEF] [--adapter-netlist V]
-                              [--adapter-spef SPEF] [--out DIR] [--jobs N]
+usage: scripts/flat_timing.sh [--grade G] [--top-netlist V] [--top-spef SPEF]
+                              [--adapter-netlist V] [--adapter-spef SPEF] [--out DIR] [--jobs N]
 
 Times dpoa_top with the netlist of each dpoa_adapter instance in place, one
 sta session per corner and mode: setup and hold at the slow corner, hold at
 the fast corner, in func and shift. Exits 0 only when no slack is negative,
 1 on a violation and 2 when an input is missing or a report can't be read.
 
+  --grade G             speed grade (default 1125). Another grade takes its
+                        constraints and settings from flow/grade_G, and its
+                        default inputs and output folder lie under
+                        build/grade_G instead of build
   --top-netlist V       default build/dpoa_top/6_final.v
   --top-spef SPEF       default build/dpoa_top/6_final.spef
   --adapter-netlist V   default build/dpoa_adapter/6_final.v
@@ -24,15 +28,17 @@ the fast corner, in func and shift. Exits 0 only when no slack is negative,
 EOF
 }
 
-top_netlist=build/dpoa_top/6_final.v
-top_spef=build/dpoa_top/6_final.spef
-adapter_netlist=build/dpoa_adapter/6_final.v
-adapter_spef=build/dpoa_adapter/6_final.spef
-out=build/flat_timing
+grade=1125
+top_netlist=
+top_spef=
+adapter_netlist=
+adapter_spef=
+out=
 jobs=4
 
 while [ $# -gt 0 ]; do
   case "$1" in
+    --grade)           grade=$2; shift 2 ;;
     --top-netlist)     top_netlist=$2; shift 2 ;;
     --top-spef)        top_spef=$2; shift 2 ;;
     --adapter-netlist) adapter_netlist=$2; shift 2 ;;
@@ -48,6 +54,20 @@ error() {
   echo "flat_timing: ERROR: $*" >&2
   exit 2
 }
+
+# Speed grade
+build=build
+flow_dir=flow
+if [ "$grade" != 1125 ]; then
+  build=build/grade_$grade
+  flow_dir=flow/grade_$grade
+  [ -d "$flow_dir" ] || error "unknown speed grade $grade, there is no $flow_dir"
+fi
+top_netlist=${top_netlist:-$build/dpoa_top/6_final.v}
+top_spef=${top_spef:-$build/dpoa_top/6_final.spef}
+adapter_netlist=${adapter_netlist:-$build/dpoa_adapter/6_final.v}
+adapter_spef=${adapter_spef:-$build/dpoa_adapter/6_final.spef}
+out=${out:-$build/flat_timing}
 
 for file in "$top_netlist" "$top_spef" "$adapter_netlist" "$adapter_spef"; do
   [ -s "$file" ] || error "missing or empty input $file"
@@ -79,7 +99,7 @@ for session in "${sessions[@]}"; do
     env FLAT_CORNER="$corner" FLAT_MODE="$mode" FLAT_CHECKS="$checks" \
       FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="$top_spef" \
       FLAT_ADAPTER_NETLIST="$adapter_netlist" FLAT_ADAPTER_SPEF="$adapter_spef" \
-      FLAT_REPORTS="$out/reports" \
+      FLAT_REPORTS="$out/reports" FLAT_FLOW_DIR="$flow_dir" \
       sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
       > "$out/${corner}_$mode.log" 2>&1
     echo "$? $((SECONDS - begin))" > "$out/${corner}_$mode.status"

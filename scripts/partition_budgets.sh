@@ -7,9 +7,9 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: scripts/partition_budgets.sh [--top-netlist V] [--top-spef SPEF] [--adapter-netlist V]
-                                    [--adapter-spef SPEF] [--out DIR] [--jobs N] [--check]
-                                    [--budget GROUP:MODE:CHECK=PS ...]
+usage: scripts/partition_budgets.sh [--grade G] [--top-netlist V] [--top-spef SPEF]
+                                    [--adapter-netlist V] [--adapter-spef SPEF] [--out DIR]
+                                    [--jobs N] [--check] [--budget GROUP:MODE:CHECK=PS ...]
 
 Measures, in the flat design, the input and output delays that each
 dpoa_adapter instance really sees at its ports, counted from the instance's
@@ -17,8 +17,13 @@ mean register clock arrival: setup at the slow corner and hold at the fast
 corner, in func and shift. Writes budgets.tsv, pins.tsv and summary.txt.
 Exits 0 when every figure is written, 1 with --check when a figure exceeds
 its budget, and 2 when an input is missing, a session fails or a figure
-can't be measured.
+can't be measured. Each budget is the port delay that the grade's
+partition constraints set.
 
+  --grade G             speed grade (default 1125). Another grade takes its
+                        constraints and settings from flow/grade_G, and its
+                        default inputs and output folder lie under
+                        build/grade_G instead of build
   --top-netlist V       default build/dpoa_top/6_final.v
   --top-spef SPEF       default build/dpoa_top/6_final.spef
   --adapter-netlist V   default build/dpoa_adapter/6_final.v
@@ -33,11 +38,12 @@ Groups: rst_n, spine_in, spine_out, lanes, scan_in, scan_out.
 EOF
 }
 
-top_netlist=build/dpoa_top/6_final.v
-top_spef=build/dpoa_top/6_final.spef
-adapter_netlist=build/dpoa_adapter/6_final.v
-adapter_spef=build/dpoa_adapter/6_final.spef
-out=build/partition_budgets
+grade=1125
+top_netlist=
+top_spef=
+adapter_netlist=
+adapter_spef=
+out=
 jobs=4
 check_budgets=0
 overrides=()
@@ -49,6 +55,7 @@ error() {
 
 while [ $# -gt 0 ]; do
   case "$1" in
+    --grade)           grade=$2; shift 2 ;;
     --top-netlist)     top_netlist=$2; shift 2 ;;
     --top-spef)        top_spef=$2; shift 2 ;;
     --adapter-netlist) adapter_netlist=$2; shift 2 ;;
@@ -61,6 +68,20 @@ while [ $# -gt 0 ]; do
     *)                 usage; exit 2 ;;
   esac
 done
+
+# Speed grade
+build=build
+flow_dir=flow
+if [ "$grade" != 1125 ]; then
+  build=build/grade_$grade
+  flow_dir=flow/grade_$grade
+  [ -d "$flow_dir" ] || error "unknown speed grade $grade, there is no $flow_dir"
+fi
+top_netlist=${top_netlist:-$build/dpoa_top/6_final.v}
+top_spef=${top_spef:-$build/dpoa_top/6_final.spef}
+adapter_netlist=${adapter_netlist:-$build/dpoa_adapter/6_final.v}
+adapter_spef=${adapter_spef:-$build/dpoa_adapter/6_final.spef}
+out=${out:-$build/partition_budgets}
 
 groups="rst_n spine_in spine_out lanes scan_in scan_out"
 number='^-?[0-9]+([.][0-9]+)?$'
@@ -113,7 +134,7 @@ run_pair() {
   local code
   env BUDGET_ROLE=partition FLAT_CORNER="$corner" FLAT_MODE="$mode" \
     FLAT_ADAPTER_NETLIST="$adapter_netlist" FLAT_ADAPTER_SPEF="$adapter_spef" \
-    BUDGET_CALIBRATION="$out/$tag.calibration.tsv" \
+    BUDGET_CALIBRATION="$out/$tag.calibration.tsv" FLAT_FLOW_DIR="$flow_dir" \
     sta -no_init -no_splash -threads 1 -exit scripts/partition_budgets.tcl \
     > "$out/$tag.partition.log" 2>&1
   code=$?
@@ -122,7 +143,7 @@ run_pair() {
       FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="$top_spef" \
       FLAT_ADAPTER_NETLIST="$adapter_netlist" FLAT_ADAPTER_SPEF="$adapter_spef" \
       FLAT_REPORTS="$out/reports" BUDGET_CALIBRATION="$out/$tag.calibration.tsv" \
-      BUDGET_RESULTS="$out/$tag.results.tsv" \
+      BUDGET_RESULTS="$out/$tag.results.tsv" FLAT_FLOW_DIR="$flow_dir" \
       sta -no_init -no_splash -threads 1 -exit scripts/partition_budgets.tcl \
       > "$out/$tag.flat.log" 2>&1
     code=$?

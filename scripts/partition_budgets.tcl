@@ -133,8 +133,14 @@ if {$role eq "partition"} {
   set spef        [env_value FLAT_ADAPTER_SPEF]
   set calibration [env_value BUDGET_CALIBRATION]
 
-  set mode_sdc   $repo_dir/flow/dpoa_adapter/$mode.sdc
-  set common_sdc $repo_dir/flow/dpoa_adapter/constraints.sdc
+  # Settings and constraints of the speed grade, under flow by default
+  set flow_dir $repo_dir/flow
+  if {[info exists ::env(FLAT_FLOW_DIR)] && $::env(FLAT_FLOW_DIR) ne ""} {
+    set flow_dir [file join $repo_dir $::env(FLAT_FLOW_DIR)]
+  }
+
+  set mode_sdc   $flow_dir/dpoa_adapter/$mode.sdc
+  set common_sdc $flow_dir/dpoa_adapter/constraints.sdc
   foreach file [list $netlist $spef $mode_sdc $common_sdc] {
     if {![file isfile $file] || [file size $file] == 0} {
       fail "missing or empty input $file"
@@ -146,11 +152,17 @@ if {$role eq "partition"} {
   if {![dict exists $corner_tag $corner]} {
     fail "unknown corner $corner"
   }
+
+  # A grade's settings source the default grade's by a path from the
+  # repository root, so they are read from there
+  set work_dir [pwd]
+  cd $repo_dir
   set settings [interp create]
-  $settings eval [list source $repo_dir/flow/dpoa_adapter/setup.tcl]
+  $settings eval [list source $flow_dir/dpoa_adapter/setup.tcl]
   set vt_used     [$settings eval set vt_list]
   set macros_used [$settings eval set macros]
   interp delete $settings
+  cd $work_dir
 
   suppress_msg 1212
   foreach lib [cell_libs $vt_used $corner] {

@@ -7,8 +7,9 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<EOF
-usage: scripts/scan_shift.sh [--level adapter|top|both] [--adapter-db ODB] [--top-db ODB]
-                             [--adapter NETLIST] [--top NETLIST] [--full] [--work DIR]
+usage: scripts/scan_shift.sh [--grade G] [--level adapter|top|both] [--adapter-db ODB]
+                             [--top-db ODB] [--adapter NETLIST] [--top NETLIST] [--full]
+                             [--work DIR]
 
 Writes the netlists of the placed databases, traces every scan chain from
 scan_in to scan_out (length, polarity, clock, tail flop, flops left out) and
@@ -16,6 +17,9 @@ shifts a pattern through all chains in Icarus Verilog: the 4 chains of
 dpoa_adapter, and the 19 ports of dpoa_top, 16 of them through the four
 partition instances.
 
+  --grade G          speed grade (default 1125). Another grade's default
+                     databases and scratch folder lie under build/grade_G
+                     instead of build
   --level LEVEL      adapter, top or both (default both)
   --adapter-db ODB   partition database (default build/dpoa_adapter/5_place_detail.odb,
                      or 4_place_global.odb where detailed placement is missing)
@@ -29,16 +33,18 @@ Exit status 0 only when every chain passes the trace and the shift.
 EOF
 }
 
+grade=1125
 level=both
 adapter_db=
 top_db=
 adapter_netlist=
 top_netlist=
 scope=pruned
-work=build/checks/scan_shift
+work=
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --grade)       grade=$2; shift 2 ;;
     --level)       level=$2; shift 2 ;;
     --adapter-db)  adapter_db=$2; shift 2 ;;
     --top-db)      top_db=$2; shift 2 ;;
@@ -57,6 +63,17 @@ case $level in
   *)       usage >&2; echo "FAIL: unknown level $level" >&2; exit 2 ;;
 esac
 
+# Speed grade
+build=build
+if [ "$grade" != 1125 ]; then
+  build=build/grade_$grade
+  if [ ! -d "flow/grade_$grade" ]; then
+    echo "FAIL: unknown speed grade $grade, there is no flow/grade_$grade" >&2
+    exit 2
+  fi
+fi
+work=${work:-$build/checks/scan_shift}
+
 # Also called inside command substitutions, so everything goes to stderr
 fail() {
   echo "FAIL: $*" >&2
@@ -65,10 +82,10 @@ fail() {
 }
 
 latest_db() {
-  if [ -s "build/$1/5_place_detail.odb" ]; then
-    echo "build/$1/5_place_detail.odb"
+  if [ -s "$build/$1/5_place_detail.odb" ]; then
+    echo "$build/$1/5_place_detail.odb"
   else
-    echo "build/$1/4_place_global.odb"
+    echo "$build/$1/4_place_global.odb"
   fi
 }
 

@@ -1,0 +1,1 @@
+../../dpoa_adapter/func.sdc

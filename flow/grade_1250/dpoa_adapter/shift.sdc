@@ -1,0 +1,1 @@
+../../dpoa_adapter/shift.sdc

@@ -1,0 +1,1 @@
+../../dpoa_top/clock.tcl
