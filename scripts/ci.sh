@@ -21,9 +21,16 @@ step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$log_dir/$name.log" 2>&1; then
+  "$@" > "$log_dir/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS  $name ($((SECONDS - start)) s)"
+  elif [ "$status" -eq 3 ]; then
+    open_count=$((open_count + 1))
+    open_items+=("$name")
+    echo "OPEN  $name ($((SECONDS - start)) s), listed in signoff/pending:"
+    grep -E '^(FAIL|ERROR) ' "$log_dir/$name.log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -32,11 +39,20 @@ step() {
   fi
 }
 
-# A sign-off run passes only on its own verdict line
+# A sign-off run passes only on its own verdict line. A verdict with open
+# items, each failure standing in signoff/pending, returns 3.
 signoff_step() {
   local config=$1
   shift
-  signoff run "$config" "$@" || return 1
+  local output
+  output=$(signoff run "$config" "$@")
+  local status=$?
+  printf '%s\n' "$output"
+  [ "$status" -eq 0 ] || return 1
+  if printf '%s\n' "$output" | tail -n 1 | grep -qE '^SIGNOFF (OPEN|PARTIAL .*; open: )'; then
+    return 3
+  fi
+  return 0
 }
 
 # Tools
@@ -85,6 +101,14 @@ step flow_abstract make abstract-dpoa_adapter NUM_CORES="$NUM_CORES"
 # Constraints of every level before routing
 step early_adapter signoff_step signoff/dpoa_adapter.toml --early build/dpoa_adapter/4_place_global.odb
 step early_top signoff_step signoff/dpoa_top.toml --early build/dpoa_top/1_synth.v -D adapter_views=build/dpoa_adapter/abstract
+
+# Speed grade 1250: function at its clock, the partition through global
+# placement and the constraints of both levels before routing
+step signoff_top_1250_function signoff_step signoff/dpoa_top_1250.toml --only lock,design,bench
+step flow_place_1250 make ci-place GRADE=1250 NUM_CORES="$NUM_CORES"
+step flow_abstract_1250 make abstract-dpoa_adapter GRADE=1250 NUM_CORES="$NUM_CORES"
+step early_adapter_1250 signoff_step signoff/dpoa_adapter_1250.toml --early build/grade_1250/dpoa_adapter/4_place_global.odb
+step early_top_1250 signoff_step signoff/dpoa_top_1250.toml --early build/grade_1250/dpoa_top/1_synth.v -D adapter_views=build/grade_1250/dpoa_adapter/abstract
 
 echo
 if [ "$failed" -ne 0 ]; then

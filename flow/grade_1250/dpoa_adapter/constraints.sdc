@@ -64,15 +64,20 @@ set outside [at_mean_arrival clk]
 # one. The offset never goes below 0, so it only tightens.
 set phy_offset [expr {max(0.0, 415.0 * $insertion_scale - $mean_arrival)}]
 
-# Lane output hold binds at the fast corner, where the offset is some 25 ps
-# less. The flow's sessions load both corners, so once the tree is built
-# their minimum delays take the fast corner's own offset; with the slow one,
-# hold repair padded the lanes at the fast corner past their setup budget
-# at 800 ps (-26 ps after the tree, run g1250-1).
+# The flow's sessions load the slow and fast corners together, while the
+# figures here are the slow corner's. Output hold binds at the fast corner,
+# so once the tree is built those sessions take the fast corner's own
+# offsets and minimum delays; with the slow ones, hold repair padded the
+# lanes and the status outputs at the fast corner until their setup at
+# 800 ps missed (lanes -26 ps after the tree in run g1250-1, seven hold
+# buffers on sts_data[0] in run g1250-3).
+set flow_corners [expr {![info exists ::env(SIGNOFF_ROLE)] && [info exists ::timing_corners] &&
+    "fast" in $::timing_corners && [info exists ::clock_tree_built] && $::clock_tree_built}]
+set hold_scale $insertion_scale
 set phy_hold_offset $phy_offset
-if {![info exists ::env(SIGNOFF_ROLE)] && [info exists ::timing_corners] &&
-    "fast" in $::timing_corners && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    set phy_hold_offset [expr {max(0.0, 415.0 * 0.60 - [mean_clock_arrival clk fast])}]
+if {$flow_corners} {
+    set hold_scale 0.60
+    set phy_hold_offset [expr {max(0.0, 415.0 * $hold_scale - [mean_clock_arrival clk fast])}]
 }
 
 # ============================================================================
@@ -99,8 +104,8 @@ if {$timing_mode eq "shift"} {
 # early clock hides another 12 to 19 ps.  The outputs' holds scale with the
 # insertion, 100 ps and 90 ps at the slow corner.  Scan inputs arrived at
 # least 0.1 ps after the mean, kept 15 ps apart.
-set spine_hold_out [expr {-100.0 * $insertion_scale}]
-set scan_hold_out  [expr {-90.0 * $insertion_scale}]
+set spine_hold_out [expr {-100.0 * $hold_scale}]
+set scan_hold_out  [expr {-90.0 * $hold_scale}]
 set scan_hold_in   -15
 
 # A spine input reached u_adapter2 1.8 ps before its mean at the fast
@@ -132,6 +137,22 @@ set_output_delay {*}$outside -min $scan_hold_out $scan_outputs
 # ============================================================================
 # Scan data in function mode
 # ============================================================================
+
+# Flow sessions after the scan swap only: the scan data pins shift at 10 ns and never capture at
+# the function clock, but with scan_en free the flow timed their setup at
+# 800 ps, and hold repair then left the longer scan hops 16 ps short to keep
+# that setup (run g1250-3). Sign-off times them in shift.
+if {![info exists ::env(SIGNOFF_ROLE)]} {
+    set scan_data_pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered]] {
+        if {[get_name [$pin port]] eq "SI"} {
+            lappend scan_data_pins $pin
+        }
+    }
+    if {[llength $scan_data_pins]} {
+        set_false_path -setup -to $scan_data_pins
+    }
+}
 
 # Setup only, hold is kept. Both ports are held to their budgets in shift.
 if {$timing_mode eq "func"} {
