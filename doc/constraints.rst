@@ -281,3 +281,36 @@ The file carries no exception on ``scan_en`` or ``test_mode``. Case analysis
 holds both in each sign-off mode, so such an exception would match no path
 and fail the exception check. These two belong to the flow's reading of the
 two modes at once, which sign-off never makes.
+
+8 Speed grade 1250
+==================
+
+The grade's constraints are ``flow/grade_1250/<level>/constraints.sdc``,
+with the same mode files. They differ from the 1.125 GHz grade's in the
+following figures.
+
+==========================================  ==================  ==================
+Figure                                      1.125 GHz grade     Grade 1250
+==========================================  ==================  ==================
+clk in function mode                        888.9 ps            800 ps
+max delay of the three top bounds           888.9 ps            800 ps
+partition spine budget                      431 ps              387 ps
+output hold minima in the flow's sessions   slow corner's       fast corner's
+                                                                (partition)
+setup of scan data pins in the flow         timed               left out
+==========================================  ==================  ==================
+
+The spine budget is the other side's share of the period, (800 - 27 - 80 -
+40) / 2 = 327 ps, and its 60 ps half of the clock spread and the unshared
+clock derate. The lane, link, APB and scan budgets are absolute figures and
+stay as they are, and so does the 595 ps neighbour insertion.
+
+The last two rows apply only where ``SIGNOFF_ROLE`` is unset, that is in
+the flow's own sessions, which load the slow and fast corners together.
+There the partition's scaled output minima (spine, scan and lane) take the
+fast corner's figure once the tree is built, because hold binds at the
+fast corner and the slow figure over-padded the outputs (specification
+Section 8.4). The flow also drops the setup check of every SI pin, which
+with ``scan_en`` free it would otherwise time at 800 ps. Sign-off and the
+views set ``SIGNOFF_ROLE`` and time both in their own modes and corners, so
+neither row is an exception of sign-off.

@@ -836,3 +836,68 @@ stage fails if one crosses a partition. Sign-off read 0.74% on VDD and
 0.96% on VSS at 98.2 mW with partitions of 23.6 mW (run closure-1), and
 0.74% and 1.15% at 98.3 mW on the release layout (run closure-2); the maps
 of each rail, over the macro rows too, are in those runs' records.
+
+8 Speed grade 1250
+==================
+
+8.1 Grade
+---------
+
+Grade 1250 is the same block at a core clock of 1.25 GHz (800 ps), for
+products whose router core runs faster. It has the same RTL, outline, pin
+assignment, bump array and power grid as the 1.125 GHz grade, so that it
+drops into the same chip floorplan. Every other target stands: 27 ps and
+10 ps of uncertainty, 5% derates, insertion at most 595 ps and spread at
+most 100 ps across both levels, the link, lane and APB budgets, scan shift
+at 100 MHz, SLVT at most 35% of the cells of each level, the drop shares
+and the latency of 15 cycles. The link then carries 160 Gb/s, and the
+workload must sustain 159 Gb/s. The 1.125 GHz grade stays the default.
+
+The grade is built by ``make <target> GRADE=1250`` into
+``build/grade_1250``. Its settings and constraints are in
+``flow/grade_1250``, which only the grade reads: each block's ``setup.tcl``
+takes the default grade's settings and changes the clock and the Vt list,
+and its ``constraints.sdc`` holds the grade's period and budgets. Files that
+the grade does not change are links to the default grade's. The sign-off
+configurations are ``dpoa_adapter_1250`` and ``dpoa_top_1250``.
+
+8.2 Budgets at 800 ps
+---------------------
+
+A stage launched by a scan flop has about 590 ps of logic and wire after
+uncertainty, clock to output, setup and derate, and one launched by the
+register file about 470 ps. Each side of the registered partition boundary
+owns (773 - 80 - 40) / 2, or 327 ps, after uncertainty, clock spread and
+the derate on the unshared clock path. The partition's spine ports
+therefore take 327 + 60 = 387 ps of outside delay, where the 1.125 GHz
+grade has 431 ps. The lane budget (the top's 360 ps and 40 ps of wire and
+port buffer), the scan budget and every hold minimum are the same figures
+as in Section 7.4, since they follow the top's clocks and not the period.
+
+8.3 Cell Vt
+-----------
+
+Synthesis maps to LVT and RVT only, as in the 1.125 GHz grade, because an
+SLVT cell has the same area as its LVT twin and ABC would take it on every
+path. The physical stages add the SLVT views, and timing repair swaps a
+cell to SLVT only on a path that misses the period, so SLVT stays on the
+critical cones. Flops, clock buffers, clock gates and tie cells are placed
+in LVT, the first Vt named: the clock tree then keeps the insertion and
+leakage of the 1.125 GHz grade, and a flop moves to SLVT only where repair
+finds it on a failing path. ``scripts/slvt_share.py`` holds each level to
+35% of its cells on the final netlists.
+
+8.4 Hold in the flow's sessions
+-------------------------------
+
+The flow repairs timing with the slow and fast corners loaded together,
+while the output minimum delays of the partition scale with the corner
+(Section 7.4). Read at the slow corner's figure, they asked the fast corner
+for 25 to 40 ps more hold than sign-off does, and the hold buffers that
+repair added for it cost 60 to 100 ps at the slow corner, more than the
+lane and status outputs had at 800 ps. Once the tree is built, the flow's
+sessions of the grade take the fast corner's own figures, as the top does
+for its outputs. For the same reason the flow leaves out the setup of the
+scan data pins, which shift at 10 ns: at 800 ps it kept hold repair off the
+longer scan hops. Sign-off times both as before, in their own modes and
+corners.

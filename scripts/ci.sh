@@ -30,7 +30,7 @@ step() {
     open_count=$((open_count + 1))
     open_items+=("$name")
     echo "OPEN  $name ($((SECONDS - start)) s), listed in signoff/pending:"
-    grep -E '^(FAIL|ERROR) ' "$log_dir/$name.log" | sed 's/^/      /'
+    grep -E '^(FAIL|ERROR|OPEN) ' "$log_dir/$name.log" | sed 's/^/      /'
   else
     failed=$((failed + 1))
     failures+=("$name")
