@@ -50,9 +50,20 @@ closure-2          top        SIGNOFF PASS        +5.7      0         +11.6   0 
 release-1.0        partition  SIGNOFF PASS        +21.7     0         +12.1   0         0    57.3%        ``closure-2.rst``
 release-1.0        top        SIGNOFF PASS        +5.7      0         +11.6   0         0    80.3% [1]_   ``closure-2.rst``
 ci-8               both       CI, clean clone     --        --        --      --        --   --           ``closure-2.rst``
+rebuild-1.0        both       views               +5.7      0         +11.6   0         0    57.3%        ``g1250.rst``
+g1250-0            partition  release at 800 ps   -67.2     -5,150    +12.1   --        --   --           ``g1250.rst``
+g1250-0            top        release at 800 ps   -83.2     -16,340   +11.6   --        --   --           ``g1250.rst``
+g1250-1            partition  clock tree          -26.3     -53.8     +6.3    --        --   56.4%        ``g1250.rst``
+g1250-2            partition  global route [3]_   -128.0    -5,526    -10.4   0         --   56.1%        ``g1250.rst``
+g1250-3            partition  global route        +5.2      0         -15.7   0         --   57.0%        ``g1250.rst``
+g1250-4            partition  global route [3]_   -185.0    -11,824   -122.5  0         --   56.0%        ``g1250.rst``
+g1250-5            partition  sign-off [4]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
+ci-9               both       CI, clean clone     --        --        --      --        --   --           ``g1250.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.
 .. [2] Its drop passes with the partitions' power in place (0.74% and
    0.96%); the checks that failed are a stale pending row, the level check
    and the record, each for a reason of the run itself.
+.. [3] Before its repair, which stopped (g1250-2) or was stopped (g1250-4).
+.. [4] Not a clean run: the stages after detailed route were run by hand.

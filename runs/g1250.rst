@@ -1,0 +1,179 @@
+..
+   ===========================================================================
+   g1250.rst : speed grade 1250, causes and attempts
+   ===========================================================================
+
+==========================================
+g1250: speed grade 1250 (800 ps), attempts
+==========================================
+
+1 Runs
+======
+
+The grade builds with ``make ... GRADE=1250`` into ``build/grade_1250``
+from ``flow/grade_1250``, beside the release. Its runs are named g1250-N.
+Run g1250-0 is the release itself timed at 800 ps: the 1.125 GHz grade was
+first rebuilt with ``make views NUM_CORES=8`` from a fresh clone of commit
+9cfe4ef (whose stage inputs equal those of the release commit 0610e57),
+and the rebuild came out equal to run closure-2 (13,158 and 19,208 cells,
+setup +21.7 and +5.7 ps, hold +12.1 and +11.6 ps at FF).
+
+2 The release at 800 ps (run g1250-0)
+=====================================
+
+The release's routed databases were timed with the grade's constraints by
+sign-off's own timing check (``signoff run ... --only slack,clocks`` on a
+copy of each grade configuration whose files name the release build) and
+flat by ``scripts/flat_timing.sh --grade 1250`` on the release netlists and
+parasitics. Its lines were::
+
+   partition  fail setup/func/SS: -0.067163 ns, g_stream[2].u_fill.source_macro to g_lane[3].u_encoder.gearbox[30]; 166 of 3870 endpoints miss
+   partition  fail output_setup/func/SS: -0.04635 ns, g_lane[0].u_encoder.symbols[13] to lane_sym[13]; 88 of 120 endpoints miss
+   top        fail setup/func/SS: -0.083176 ns, u_credit_return.visit[0] to u_credit_return.visit_step[5]; 627 of 6528 endpoints miss
+   top        fail output_setup/func/SS: -0.048733 ns, u_adapter0/lane_sym[13] to phy0_sym[13]; 336 of 388 endpoints miss
+   flat_timing: FAIL, worst slack -83.2 ps (slow func setup)
+
+Hold passed at both levels (+12.1 and +11.6 ps at FF), and so did the clock
+checks. ``scripts/failing_paths.tcl`` grouped every failing endpoint by the
+unit that launches and the unit that captures it. The groups and their
+causes are listed in the following table.
+
+=========  =====  ========  ===============================================  ================================
+Level      Ends   WNS (ps)  Launch to capture                                Cause
+=========  =====  ========  ===============================================  ================================
+partition  66     -67.2     fill control to lane gearbox                     logic depth: the fill decision
+                                                                             fans out to the slot select
+partition  46     -62.4     register file read data to lane gearbox          register-file output: 240 ps
+                                                                             clock to output, then the slot
+                                                                             select and scrambler
+partition  21     -60.5     reset register to lane gearbox                   fanout: four BUFx5 levels carry
+                                                                             the synchronous reset to about
+                                                                             150 loads
+partition  11     -57.3     slot mapper to lane gearbox                      logic depth
+partition  12     -46.7     partition input register to lane gearbox         bypass path, logic depth
+partition  82     -46.3     lane output registers to lane pins               boundary: hold buffers for the
+                                                                             PHY offset, taken at the slow
+                                                                             corner's figure
+partition  6      -28.7     input register to buffer occupancy               logic depth
+partition  2      -37.1     reset register to clock gate enables             wire
+partition  6      -9.5      ingress and configuration to spine outputs       boundary: hold buffers, as on
+                                                                             the lanes
+top        48     -83.2     credit return visit to its step flags            logic depth: 16 to 1 select,
+                                                                             add and compare
+top        142    -60.4     link input ports to link ingress registers       boundary: 400 ps budget plus
+                                                                             the neighbour offset, with hold
+                                                                             buffers on the pins
+top        87     -56.0     HopID register to credit return                  logic depth and wire
+top        345    -44.7     link ingress to the spine stations               wire along the spine
+top        344    -48.7     partition lanes to PHY ports                     the partition's lane outputs
+top        5      -40.7     configuration engine, link ingress internal      logic depth
+=========  =====  ========  ===============================================  ================================
+
+No path failed for want of clock: both trees met their bars at 800 ps as
+at 888.9 ps. The worst paths of both levels are cones of ordinary logic
+whose cells are RVT and LVT, and both levels' boundaries carried hold
+buffers that had been inserted against the slow corner's offsets.
+
+3 Attempts at the partition
+===========================
+
+Each lever was judged at the clock tree or global route, on the paths it
+moved, before the next run. The runs are listed in the following table
+(setup at SS and hold at FF, ps, in the flow's own analysis).
+
+========  ==========================================  =================  ==================  =============================
+Run       Change                                      After the tree     Global route        Result
+========  ==========================================  =================  ==================  =============================
+g1250-1   800 ps, SLVT for repair                     -26.3 / +6.3       --                  lanes over-padded for hold
+g1250-2   lanes' hold at the fast corner's offset     +0.6 / +10.0       -128.0 [a]          DPL-0036 in repair_design
+g1250-3   no BUFx16f at global route; register        +1.1 / +8.2        +5.2 / -13.0        hold repair held off by setup
+          files' read clocks one tree level earlier                                          of scan hops and outputs
+g1250-4   every output hold minimum at the fast       +7.5 / +8.9        -185.0 [a]          stopped: the gate balancing
+          corner's figure, SI setup out of the flow                                          at global route undid the
+                                                                                             early read clocks and the
+                                                                                             tree came out 100 ps late
+g1250-5   g1250-4 without the early read clocks       +1.9 / +9.0        +28.4 / +10.8       carried to the end
+========  ==========================================  =================  ==================  =============================
+
+[a] before the repair at global route, which did not complete.
+
+The three causes fixed on the way were these.
+
+- The partition's output minimum delays scale with the corner. The flow
+  loads the slow and fast corners in one session, where the constraints
+  took the slow corner's figure for both, so hold repair asked the fast
+  corner for 25 to 40 ps more than sign-off does. On ``lane_sym[42]`` it
+  added ten BUFx2 and cost 300 ps at the slow corner, and on
+  ``sts_data[0]`` seven. The grade's sessions now take the fast corner's own
+  figures once the tree is built, as the top has done since release 1.0.
+- With ``scan_en`` free, the flow timed the SI pins at 800 ps, and hold
+  repair, which keeps 50 ps of setup, then left the longer scan hops up to
+  15.7 ps short. The flow now drops their setup check; sign-off times them
+  in shift at 10 ns.
+- ``repair_design`` on the global routes placed a BUFx16f
+  (``wire4020``) on a register file's write data at the partition's
+  north-east corner, where its own legalization failed (DPL-0036) whatever
+  the displacement allowed. Repair at global route no longer uses BUFx16f.
+
+Moving the register files' read clocks one level up the tree gave the read
+data 25 to 40 ps, and global route before repair improved from -128.0 to
+-106.4 ps in g1250-3. The flow's gate balancing at global route treats such
+a branch as early and delays it again, and in g1250-4 the tree at global
+route came out 100 ps late with hold at -122 ps, so the change was taken
+out. It needs a balancing that knows the intended offset, which belongs in
+the shared flow and would change the 1.125 GHz grade's stamps.
+
+In g1250-5 the repair on extracted wires stopped at its first setup move
+with::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place1625/Y' and net 'net1624' at grid (47595, 30495): found route to 1 pins, expected 8
+
+while setup stood at +18.5 ps and hold at +5.4 ps after extraction. The
+grade now repairs setup there only below 15 ps; hold is repaired as before.
+The stages after detailed route were then run by hand with the committed
+scripts and the commands that make issues, into the same folder, so their
+stamps were not written and ``make`` rebuilds them.
+
+4 Partition result (run g1250-5)
+================================
+
+The partition's sign-off (``signoff run signoff/dpoa_adapter_1250.toml``,
+not recorded) ended::
+
+   PASS  slack        36 of 36 items passed, 411 s
+   PASS  clocks       10 of 10 items passed, 458 s
+   PASS  ir           2 of 2 items passed, 794 s
+   PASS  drc          3 of 3 items passed, 854 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL dpoa_adapter_1250 (not signed off): 24 passed; failed: record; open: bench, coverage, mutants, gatesim
+
+The open items are the released bench's ``test=reconfig`` run, which stops
+itself at 0.8 ns (Section 6), and the checks that need every run to pass.
+``record`` fails because no recorded run of the grade exists yet. The
+partition's figures against the release are listed in the following table.
+
+==================================  ====================  ====================
+Figure                              release (888.9 ps)    g1250-5 (800 ps)
+==================================  ====================  ====================
+setup slack, SS                     +21.7 ps              +16.1 ps
+hold slack, FF                      +12.1 ps              +10.6 ps
+the release's layout at 800 ps      -67.2 ps              --
+cells after layout                  13,158                12,713
+SLVT cells                          0                     343 (2.7%)
+clock arrival, SS, mean / skew      299.0 / 39.2 ps       281.9 / 40.8 ps
+power under the workload, SS        23.6 mW               24.2 mW
+static drop VDD / VSS               0.20% / 0.13%         0.23% / 0.14%
+router markers                      0                     0
+workload / latency                  143.98 Gb/s, 13       160 Gb/s, 13
+==================================  ====================  ====================
+
+No flop, clock buffer or clock gate took SLVT: the 343 SLVT cells are
+logic gates and 34 data buffers on the lane, slot-select and occupancy
+cones. The cell count fell because the output hold buffers were no longer
+over-padded.
+
+.. image:: dpoa_adapter_1250_routed.png
+
+.. image:: ir_adapter_vdd_g1250-5.png
+
+.. image:: ir_adapter_vss_g1250-5.png

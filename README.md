@@ -1,7 +1,7 @@
 # UGLICH-DPOA
 
 UGLICH-DPOA is the DisplayPort OUT tunnel adapter of a USB4 v2 dock router,
-in ASAP7 at 1.125 GHz. It takes DisplayPort tunnel packets from the router's
+in ASAP7 at 1.125 GHz, with a faster speed grade at 1.25 GHz in work. It takes DisplayPort tunnel packets from the router's
 128-bit credit-based link, steers them by HopID to four hardened partitions
 (`dpoa_adapter`, placed twice on each side of a north-south spine), and each
 partition builds 64-slot MST transport packets from up to four streams and
@@ -65,38 +65,68 @@ Listed misses and weaknesses, each with its figure and cause:
   accepted `STREAMS` (4); nothing was added to reach a size
   (`runs/synth-1.rst`).
 
+## Speed grade 1250
+
+Grade 1250 is the same RTL, outline, pins, bumps and grid at 1.25 GHz
+(800 ps), built with `GRADE=1250` into `build/grade_1250` from
+`flow/grade_1250` and signed off by `signoff/dpoa_adapter_1250.toml` and
+`signoff/dpoa_top_1250.toml` (specification Section 8). It is **not signed
+off** and no release 1.1 has been cut. Its record is `runs/g1250.rst`.
+
+- The released testbench stops itself in its `test=reconfig` run at
+  `+period_ns=0.8`: before re-enabling a path it cannot predict the apply's
+  outcome, because 39 of the path's words are pending where its own rule
+  needs 40. The bench is locked and is not edited, so at both levels the
+  bench, coverage, mutants and gate-level checks stay open in
+  `signoff/pending`, and the grade cannot reach `SIGNOFF PASS` with this
+  bench. The other runs pass: the workload reads 160 Gb/s and the latency
+  13 cycles.
+- The partition meets 800 ps in run g1250-5 (setup +16.1 ps, hold +10.6
+  ps, 343 SLVT cells of 12,713, 24.2 mW, drop 0.23% and 0.14%); its
+  sign-off passed 24 checks and failed only `record`, since no recorded run
+  of the grade exists yet.
+- TOP_STATUS
+- The stages of g1250-5 after detailed route were run by hand with the
+  committed scripts, so the grade has not had its clean `make signoff
+  GRADE=1250` yet.
+
+The 1.125 GHz grade's stage inputs did not change: at the last commit that
+changes any of them, `make views NUM_CORES=8` on the rebuilt release build
+reported all 36 stages up to date, and that rebuild equalled closure-2. The
+release-1.0 runs therefore stand for it.
+
 ## Targets
 
-The targets of the statement of work against the release run. All
-figures are from run closure-2 (commit 0610e57), whose databases the
-release runs judged. Runs are recorded in `runs/`.
+The targets of the statement of work against the release runs of the
+1.125 GHz grade and the development run g1250-5 of grade 1250. Runs are
+recorded in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-5) |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | 888.9 ps, slack >= 0 | partition +21.7 ps, top +5.7 ps, flat +5.7 ps | closure-2 |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | closure-2 |
-| APB clock, asynchronous | 10 ns | met; crossings listed and passed | closure-2 |
-| Scan shift, both clocks | 100 MHz | shift mode timed at every corner; all 19 chains shift at gate level on the final netlists | closure-2 |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | closure-2 |
-| Skew across both levels | <= 100 ps | 82.2 ps | closure-2 |
-| Link input and output delay | 400 ps | in the constraints, plus the 595 ps neighbour offset; met | closure-2 |
-| Lane output delay | 360 ps | in the constraints; met | closure-2 |
-| APB input and output delay | 5 ns | in the constraints; met | closure-2 |
-| SLVT share | <= 35% of cells | 0% of 71,840 cells (LVT and RVT only) | closure-2 |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.20% VDD, 0.13% VSS; top 0.74% VDD, 1.15% VSS | closure-2 |
-| Power under the workload, SS | -- | 98.3 mW for the block, 23.6 mW a partition | closure-2 |
-| Sustained link throughput | >= 143 Gb/s | 143.98 Gb/s (`test=workload`) | closure-2 |
-| Empty-buffer latency, link to last lane symbol | <= 15 cycles | 13 cycles, worst over the phase sweep (`test=latency`) | closure-2 |
-| Size | about 109,000 cells, 32 macros | 71,840 cells after layout (4 x 13,158 + 19,208), 32 macros | closure-2 |
-| Coverage of the RTL | 90% of lines and branches | top 99.9% and 99.7%, partition 100% and 100% | closure-2 |
-| Flat timing across both levels | met | met at SS and FF in func and shift (`scripts/flat_timing.sh`) | closure-2 |
-| Partition budgets in all four instances | met | 0 of 136 instance rows over (`scripts/partition_budgets.sh`) | closure-2 |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, TOP_SETUP |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, TOP_HOLD |
+| APB clock, asynchronous | 10 ns | met; crossings listed and passed | partition crossings passed; TOP_CROSS |
+| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | partition shift timed at every corner; TOP_SCAN |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | TOP_INSERTION |
+| Skew across both levels | <= 100 ps | 82.2 ps | TOP_SKEW |
+| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; TOP_PORTS |
+| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%; TOP_SLVT |
+| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; TOP_IR |
+| Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 24.2 mW a partition; TOP_POWER |
+| Sustained link throughput | >= 143 Gb/s; >= 159 Gb/s at 1.25 GHz | 143.98 Gb/s | 160 Gb/s |
+| Empty-buffer latency | <= 15 cycles | 13 cycles | 13 cycles |
+| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | TOP_SIZE |
+| Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | not judged: the bench's reconfig run stops at 0.8 ns |
+| Flat timing across both levels | met | met at SS and FF in func and shift | TOP_FLAT |
+| Partition budgets in all four instances | met | 0 of 136 rows over | TOP_BUDGETS |
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off check is open. What stays listed is
-in the release note above (two equivalent top mutants, the survivors of the
-design benches alone, small margins and the estimates).
+`signoff/pending` lists only grade 1250 rows: the released bench's
+`test=reconfig` run at 0.8 ns and the checks that need every run to pass
+(bench, coverage, mutants and gate-level simulation at both levels), the
+grade's missing record, and OPEN_TOP. The 1.125 GHz grade has no open
+sign-off item; what stays listed for it is in the release note above.
 
 ## Tools
 
@@ -116,11 +146,15 @@ It runs the reference model's tests and vector check, the testbench,
 coverage and mutants at both levels through
 `signoff run ... --only lock,design,bench,coverage,mutants`,
 the `STREAMS` check at 2 and 3, the flow through global placement of the
-partition with the floorplan check, and `signoff run --early` on both levels.
+partition with the floorplan check, and `signoff run --early` on both levels,
+and for grade 1250 the bench, the partition through global placement and
+the early checks of both levels. A sign-off step whose failures all stand
+in `signoff/pending` is printed as open.
 It ends with a line `ci: N passed, M failed`. A run of one of the project's
 own checks that fails and stands in `signoff/pending` is printed as open and
 counted neither as passed nor as failed. On a clean clone it took 13 to 17 minutes
-with 4 threads and passed every step (runs ci-4 to ci-8). The back end, the whole
+with 4 threads and passed every step (runs ci-4 to ci-8); with the grade's
+steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2 and run from `make signoff`, outside CI.
 
@@ -138,6 +172,10 @@ threads in run closure-2 and run from `make signoff`, outside CI.
                             # scan shift and four-state reset checks
     make ci-place           # partition through global placement, top netlist
     make check              # floorplan and scan targets of what is placed
+
+Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds in
+`build/grade_1250` and signs off with the `_1250` configurations; the
+default is the 1.125 GHz grade (`GRADE=1125`).
     make images             # layout pictures into build/
 
 Each stage writes `build/<block>/N_stage.odb` and a hash stamp over its
@@ -156,8 +194,9 @@ alone.
 | `tb/` | self-checking top-level testbench, memory and clock-gate models, project check benches |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | vectors generated by `model/gen_vectors.py` |
-| `flow/` | Tcl flow library (`flow/lib/`) and per-block setup, floorplan, power, clock and ECO files |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `flow/` | Tcl flow library (`flow/lib/`), per-block setup, floorplan, power, clock and ECO files, and grade 1250's own files (`flow/grade_1250/`) |
+| `signoff/` | sign-off configurations of both grades, the specification's limits and the pending list |
+| `designs/` | design descriptions of the partition and of grade 1250 |
 | `doc/` | specification (`plan.rst`), interface, constraints, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | CI, the `STREAMS` check and the project's own measurements |
