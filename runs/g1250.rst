@@ -177,3 +177,104 @@ over-padded.
 .. image:: ir_adapter_vdd_g1250-5.png
 
 .. image:: ir_adapter_vss_g1250-5.png
+
+5 Top, first attempt (run g1250-5)
+==================================
+
+The top was built with the grade's final partition views. Its netlist is
+the release's (synthesis gave the same netlist at 800 ps at both levels).
+Before it, the same flow had been tried on the release's partition views
+in a scratch folder: after the repair at global route only link inputs
+(-20 ps) and the partitions' lanes of those views missed, so the top went
+on unchanged. The stages are listed in the following table (flow figures,
+ps).
+
+======================  ===========  =========  ==================  ==========
+Stage                   Setup (SS)   Hold (FF)  Clock tree (SS)     Markers
+======================  ===========  =========  ==================  ==========
+clock tree              -56.7        +4.1       450.5 to 478.7      --
+global route, repaired  -0.3         -1.4       486.9 to 520.2      0 overflow
+detailed route          --           --         --                  0
+after extraction        -13.2        +0.1       --                  --
+======================  ===========  =========  ==================  ==========
+
+The repair on extracted wires stopped at its first move with the same
+fault as the partition's::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place1458/Y' and net 'net1457' at grid (98895, 151905): found route to 1 pins, expected 6
+
+so no final top database exists. Sign-off's timing on the detailed-routed
+database (``--only slack,clocks,electrical`` through a copy of the
+configuration that names it) read::
+
+   FAIL  slack        34 of 36 items passed, 55 s
+        fail setup/func/SS: -0.007825 ns (at least 0), lnk_rx_data[62] to u_link_ingress.word_data[62]; 10 of 6528 endpoints miss
+        fail output_setup/func/SS: -0.013223 ns (at least 0), u_credit_return.lnk_crd_count[1] to lnk_crd_count[1]; 2 of 388 endpoints miss
+   PASS  electrical   13 of 13 items passed, 55 s
+   PASS  clocks       16 of 16 items passed, 134 s
+
+The credit-return cone (-83.2 ps on the release) and the spine met. The 12
+misses are the router link's ports. On the inputs, the reference register
+takes the late derate and the link register the early one with no common
+path credited (about 47 ps at 465 ps of insertion), the neighbour offset
+adds 130 ps, and four hold buffers sit on each pin, because the input
+minimum of 0 ps is timed from the mean arrival and not from the router's
+later clock. The ``lnk_crd_count`` outputs are launched from the credit
+return in the channel and leave at the north edge.
+
+The project's scripts on the detailed-routed top with the final partition
+(netlist written without physical cells, parasitics by the flow's
+extraction) gave::
+
+   flat_timing: FAIL, worst slack -29.5 ps (slow func setup)
+   clock_tree: PASS, clk at the slow corner over 8225 sinks: latest 507.2 ps (bar 595), spread 51.3 ps (bar 100)
+   partition_budgets: 0 of 136 instance rows over budget, PASS
+   SLVT_SHARE PASS (partition 2.70%, top 6.43%, total 3.73% of 70,427 cells)
+
+Flat hold is -4.2 ps (``lnk_rx_valid`` to ``word_data[106]``), since the
+top had no hold repair on extracted wires. Power, drop, DRC and LVS of the
+grade's top were not run, because they need its final database.
+
+.. image:: dpoa_top_1250_placed.png
+
+6 Margins carried over from release 1.0
+=======================================
+
+The release's three thinnest figures read as follows in the grade.
+
+==================================  =====================  ==========================
+Figure                              release 1.0            grade 1250 (g1250-5)
+==================================  =====================  ==========================
+top setup, credit return            +5.7 ps at 888.9 ps    met at 800 ps; the top's
+                                    (-83.2 ps at 800 ps)   worst is now the link ports
+spine inputs' hold, shift, FF       0.4 ps over -15 ps     35.4 ps over (in_data[0]
+                                                           of u_adapter2)
+clock spread, both levels           82.2 ps                51.3 ps
+==================================  =====================  ==========================
+
+The credit-return cone met after repair, which swapped 1,258 of the top's
+cells to SLVT; which of them lie in that cone was not counted. The spine inputs' hold moved because
+the grade's partition sinks arrive earlier (281.9 ps mean against 299.0) while
+the top's spine registers did not. The spread fell because the top's flops
+came out at 474 to 507 ps and the partitions' at 456 to 501 ps, where the
+release's earliest top flops (the spine stations' inputs) stood at 434 ps.
+The thinnest partition budget is now the scan outputs' hold at FF in
+function mode, 13.3 ps over its -54 ps.
+
+7 What failed or was not run
+============================
+
+* The released testbench's ``test=reconfig`` run stops itself at 0.8 ns at
+  both levels : with 39 words
+  pending it cannot tell the apply's outcome. Bench, coverage, mutants and
+  gate-level simulation of the grade are open for that reason alone; the
+  other ten runs pass, with 160 Gb/s and 13 cycles.
+* The top has no final database: its repair on extracted wires stopped
+  with RSZ-0074, and setup misses by 13.2 ps on 12 link ports. The top's
+  power, drop, DRC, LVS, scan shift and four-state reset of the grade were
+  not run.
+* Every run of the grade was a development run. The stages after detailed
+  route were run by hand, and no clean ``make signoff GRADE=1250``, no
+  recorded run and no release run exist.
+* The early read clocks for the register files (g1250-3, -4) were taken
+  out, not solved.

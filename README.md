@@ -85,7 +85,12 @@ off** and no release 1.1 has been cut. Its record is `runs/g1250.rst`.
   ps, 343 SLVT cells of 12,713, 24.2 mW, drop 0.23% and 0.14%); its
   sign-off passed 24 checks and failed only `record`, since no recorded run
   of the grade exists yet.
-- TOP_STATUS
+- The top's first attempt on the final partition misses: its repair on
+  extracted wires stopped with a tool error (RSZ-0074), and sign-off's
+  timing on the detailed-routed top reads setup -13.2 ps on 12 router-link
+  ports (`lnk_crd_count` outputs, `lnk_rx_data` inputs), hold +0.07 ps;
+  flat timing reads -29.5 ps and hold -4.2 ps. The credit-return cone that
+  missed by 83 ps on the release at 800 ps now meets.
 - The stages of g1250-5 after detailed route were run by hand with the
   committed scripts, so the grade has not had its clean `make signoff
   GRADE=1250` yet.
@@ -103,29 +108,32 @@ recorded in `runs/`.
 
 | Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-5) |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, TOP_SETUP |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, TOP_HOLD |
-| APB clock, asynchronous | 10 ns | met; crossings listed and passed | partition crossings passed; TOP_CROSS |
-| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | partition shift timed at every corner; TOP_SCAN |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | TOP_INSERTION |
-| Skew across both levels | <= 100 ps | 82.2 ps | TOP_SKEW |
-| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; TOP_PORTS |
-| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%; TOP_SLVT |
-| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; TOP_IR |
-| Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 24.2 mW a partition; TOP_POWER |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, top -13.2 ps on the detailed-routed top [a], flat -29.5 ps |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, top +0.07 ps [a], flat -4.2 ps |
+| APB clock, asynchronous | 10 ns | met; crossings listed and passed | partition crossings passed; top not run |
+| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | partition shift timed at every corner; top and gate-level shift not run |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | 507.2 ps latest of 8,225 clk sinks (SS) [a] |
+| Skew across both levels | <= 100 ps | 82.2 ps | 51.3 ps [a] |
+| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; link ports miss by up to 13.2 ps [a] |
+| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%, top 6.4%, 3.7% of 70,427 cells [a] |
+| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; top not run |
+| Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 24.2 mW a partition; top not run |
 | Sustained link throughput | >= 143 Gb/s; >= 159 Gb/s at 1.25 GHz | 143.98 Gb/s | 160 Gb/s |
 | Empty-buffer latency | <= 15 cycles | 13 cycles | 13 cycles |
-| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | TOP_SIZE |
+| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | 70,427 cells (4 x 12,713 + 19,575 [a]), 32 macros |
 | Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | not judged: the bench's reconfig run stops at 0.8 ns |
-| Flat timing across both levels | met | met at SS and FF in func and shift | TOP_FLAT |
-| Partition budgets in all four instances | met | 0 of 136 rows over | TOP_BUDGETS |
+| Flat timing across both levels | met | met at SS and FF in func and shift | fails: -29.5 ps setup, -4.2 ps hold [a] |
+| Partition budgets in all four instances | met | 0 of 136 rows over | 0 of 136 rows over [a] |
+
+[a] On the top as detailed-routed in run g1250-5, before any repair on
+extracted wires, with the grade's final partition.
 
 ## Open items
 
 `signoff/pending` lists only grade 1250 rows: the released bench's
 `test=reconfig` run at 0.8 ns and the checks that need every run to pass
 (bench, coverage, mutants and gate-level simulation at both levels), the
-grade's missing record, and OPEN_TOP. The 1.125 GHz grade has no open
+grade's missing record, and the top's setup and flat timing of run g1250-5. The 1.125 GHz grade has no open
 sign-off item; what stays listed for it is in the release note above.
 
 ## Tools
