@@ -58,7 +58,7 @@ g1250-2            partition  global route [3]_   -128.0    -5,526    -10.4   0 
 g1250-3            partition  global route        +5.2      0         -15.7   0         --   57.0%        ``g1250.rst``
 g1250-4            partition  global route [3]_   -185.0    -11,824   -122.5  0         --   56.0%        ``g1250.rst``
 g1250-5            partition  sign-off [4]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
-g1250-5            top        detailed route [5]_ -13.2     -52.3     +0.1    0         0    80.3% [1]_   ``g1250.rst``
+g1250-5            top        routed [5]_         -13.2     -52.5     +0.1    0         0    80.3% [1]_   ``g1250.rst``
 ci-9               both       CI, clean clone     --        --        --      --        --   --           ``g1250.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
