@@ -58,6 +58,8 @@ $(1)_SETUP := $$($(1)_DIR)/setup.tcl
 $(1)_ENV   := env BLOCK_DIR=$$($(1)_DIR) OUT_DIR=$(BUILD)/$(1) SDC=$$(SDC_$(1)) NUM_CORES=$(NUM_CORES)
 $(1)_DEPS  := $$(SESSION) $$($(1)_SETUP) $$(SDC_$(1)) $(2) $$(call grade_base,$(1))
 $(1)_BACK  := $$($(1)_DEPS) flow/lib/backend.tcl
+# A block folder may bring its own repair on extracted wires
+$(1)_REPAIR := $$(firstword $$(wildcard $$($(1)_DIR)/route_repair.tcl) flow/lib/route_repair.tcl)
 
 .PHONY: synth-$(1) floorplan-$(1) power-$(1) place_global-$(1) place_detail-$(1) clock-$(1) \
         route_global-$(1) route_detail-$(1) route-$(1) route_eco-$(1) finish-$(1) final-$(1)
@@ -107,9 +109,9 @@ route_detail-$(1): route_global-$(1)
 
 route-$(1): route_detail-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_4_route_repair.hash $$($(1)_OUT)/6_4_route_repair.odb \
-	  $$($(1)_OUT)/6_3_route_detail.odb flow/lib/route_repair.tcl flow/lib/extract.tcl \
+	  $$($(1)_OUT)/6_3_route_detail.odb $$($(1)_REPAIR) flow/lib/extract.tcl \
 	  flow/lib/reroute.tcl $$(wildcard $$($(1)_DIR)/eco_route.tcl) $$($(1)_DIR)/route.tcl $$($(1)_BACK) -- \
-	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_4_route_repair.log flow/lib/route_repair.tcl
+	  $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/6_4_route_repair.log $$($(1)_REPAIR)
 
 route_eco-$(1): route-$(1)
 	@$(STAGE) $$($(1)_OUT)/6_5_route_eco.hash $$($(1)_OUT)/6_5_route_eco.odb \
