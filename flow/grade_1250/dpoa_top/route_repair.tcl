@@ -9,14 +9,18 @@ source $flow_lib/reroute.tcl
 open_built_stage 6_3_route_detail $timing_corners
 source $::env(BLOCK_DIR)/route.tcl
 
-# Hold kept on a path whose buffer is removed, at each corner.  Flat timing
-# read the link inputs' hold up to 6.5 ps below the top's own figure (run
-# g1250-5).
+# Hold margin at each corner.  Flat timing read the link inputs' hold up to
+# 6.5 ps below the top's own figure (run g1250-5).
 set keep_hold 10.0
 
-# Setup that hold repair leaves.  Flat timing reads the link inputs' setup
-# better than the top alone does, since its mean clock arrival is earlier.
-set keep_setup 5.0
+# Hold that a path must keep, by the estimate before routing, for one of its
+# buffers to be removed.  Routed, the merged nets read up to 10 ps less than
+# the estimate, and hold repair then put 30 buffers back (run g1250-6).
+set removal_hold 20.0
+
+# Setup that hold repair leaves.  Its estimate of a new buffer's wires read
+# up to 35 ps more setup than the routed result (run g1250-6).
+set keep_setup 15.0
 
 # Router shorts at macro pins
 set repairs [macro_pins_at $out_dir/6_3_route_detail.drc.rpt Short]
@@ -42,8 +46,8 @@ puts [format "route: setup %.1f ps, hold %.1f ps, %d slew violations after extra
 # router-link path that the routed wires no longer need: lnk_crd_count[1]
 # kept 86 ps of hold at FF and missed setup by 13 ps (run g1250-5).  On each
 # path below the setup margin, the slowest hold buffer whose removal leaves
-# the path the hold margin at both corners is removed, until the path meets
-# the margin or no such buffer is left.  The removals come before the
+# the path removal_hold at both corners is removed, until the path meets the
+# margin or no such buffer is left.  The removals come before the
 # global router's incremental session, whose routes of merged nets miss a
 # pin (GRT-0703).
 
@@ -102,6 +106,34 @@ proc hold_buffers_to {pin} {
   return [list [expr {1e12 * [[lindex $ends 0] slack]}] $start $found]
 }
 
+# Where no hold buffer can leave, one of them takes the next faster Vt.  A
+# cell of another Vt has the same footprint and pins, so the extracted
+# wires still hold and the hold check after the swap is exact.
+set faster_vt {R L L SL}
+proc faster_hold_buffer {names start endpoint} {
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] ||
+        ![dict exists $::faster_vt $vt]} {
+      continue
+    }
+    set faster $stem[dict get $::faster_vt $vt]
+    replace_cell [get_cells $name] $faster
+    set fit 1
+    foreach corner $::timing_corners {
+      if {[hold_between $start $endpoint $corner] < $::keep_hold} {
+        set fit 0
+      }
+    }
+    if {$fit} {
+      puts "route: $name on the path to $endpoint from $master to $faster"
+      return 1
+    }
+    replace_cell [get_cells $name] $master
+  }
+  return 0
+}
+
 set misses [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
   -group_path_count 1000 -endpoint_path_count 1]
 set endpoints [lmap path_end $misses {get_full_name [$path_end pin]}]
@@ -122,7 +154,7 @@ foreach endpoint $endpoints {
     foreach name $names {
       set fit 1
       foreach corner $timing_corners {
-        if {[hold_between $start $endpoint $corner] - [buffer_delay $name $corner] < $keep_hold} {
+        if {[hold_between $start $endpoint $corner] - [buffer_delay $name $corner] < $removal_hold} {
           set fit 0
         }
       }
@@ -133,7 +165,11 @@ foreach endpoint $endpoints {
       }
     }
     if {$best eq ""} {
-      puts [format "route: no hold buffer can leave the path to %s (setup %.1f ps)" $endpoint $slack]
+      if {[faster_hold_buffer $names $start $endpoint]} {
+        continue
+      }
+      puts [format "route: no hold buffer can leave or be made faster on the path to %s (setup %.1f ps)" \
+        $endpoint $slack]
       break
     }
     set inst [$block findInst $best]
