@@ -106,34 +106,6 @@ proc hold_buffers_to {pin} {
   return [list [expr {1e12 * [[lindex $ends 0] slack]}] $start $found]
 }
 
-# Where no hold buffer can leave, one of them takes the next faster Vt.  A
-# cell of another Vt has the same footprint and pins, so the extracted
-# wires still hold and the hold check after the swap is exact.
-set faster_vt {R L L SL}
-proc faster_hold_buffer {names start endpoint} {
-  foreach name $names {
-    set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] ||
-        ![dict exists $::faster_vt $vt]} {
-      continue
-    }
-    set faster $stem[dict get $::faster_vt $vt]
-    replace_cell [get_cells $name] $faster
-    set fit 1
-    foreach corner $::timing_corners {
-      if {[hold_between $start $endpoint $corner] < $::keep_hold} {
-        set fit 0
-      }
-    }
-    if {$fit} {
-      puts "route: $name on the path to $endpoint from $master to $faster"
-      return 1
-    }
-    replace_cell [get_cells $name] $master
-  }
-  return 0
-}
-
 set misses [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
   -group_path_count 1000 -endpoint_path_count 1]
 set endpoints [lmap path_end $misses {get_full_name [$path_end pin]}]
@@ -165,11 +137,6 @@ foreach endpoint $endpoints {
       }
     }
     if {$best eq ""} {
-      if {[faster_hold_buffer $names $start $endpoint]} {
-        continue
-      }
-      puts [format "route: no hold buffer can leave or be made faster on the path to %s (setup %.1f ps)" \
-        $endpoint $slack]
       break
     }
     set inst [$block findInst $best]
@@ -223,6 +190,45 @@ if {$slews > 0} {
 }
 repair_timing -hold -hold_margin $keep_hold -setup_margin $keep_setup -repair_tns 100
 
+# On a path still below the setup margin, a hold buffer takes the next
+# faster Vt, while every path through it keeps the hold margin.  A cell of
+# another Vt has the same footprint and pins, so its wires stay as they are
+# and legalization leaves it in place.
+set faster_vt {R L L SL}
+proc faster_hold_buffer {names endpoint} {
+  foreach name $names {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] ||
+        ![dict exists $::faster_vt $vt]} {
+      continue
+    }
+    set faster $stem[dict get $::faster_vt $vt]
+    replace_cell [get_cells $name] $faster
+    if {[get_property [get_pins $name/Y] slack_min] >= $::keep_hold} {
+      puts "route: $name on the path to $endpoint from $master to $faster"
+      dict set ::masters $name $faster
+      return 1
+    }
+    replace_cell [get_cells $name] $master
+  }
+  return 0
+}
+
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [$path_end pin]]
+  set pin [timing_pin $endpoint]
+  while 1 {
+    lassign [hold_buffers_to $pin] slack start names
+    if {$slack >= $eco_setup_margin || ![faster_hold_buffer $names $endpoint]} {
+      break
+    }
+    incr swapped
+  }
+}
+puts "route: $swapped hold buffers took a faster Vt"
+
 legalize_changed $masters
 global_route -end_incremental
 foreach net [lsort -unique $nets] {
@@ -240,6 +246,7 @@ set handle [open $out_dir/6_4_route_repair.metrics w]
 puts $handle [format "%-26s %d" macro_pins_cut [llength $repairs]]
 puts $handle [format "%-26s %d" extracted_slew_violations $slews]
 puts $handle [format "%-26s %d" hold_buffers_removed [llength $removed]]
+puts $handle [format "%-26s %d" hold_buffers_faster_vt $swapped]
 puts $handle [format "%-26s %d" router_violations $violations]
 close $handle
 puts "6_4_route_repair: [llength $repairs] macro pins cut, [llength $removed] hold buffers removed, $violations router violations"
