@@ -214,10 +214,13 @@ proc faster_hold_buffer {names endpoint} {
   return 0
 }
 
+# Path ends live only until the next search, so the endpoints are taken by
+# name first
+set misses [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+  -group_path_count 1000 -endpoint_path_count 1]
+set endpoints [lmap path_end $misses {get_full_name [$path_end pin]}]
 set swapped 0
-foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
-    -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_full_name [$path_end pin]]
+foreach endpoint $endpoints {
   set pin [timing_pin $endpoint]
   while 1 {
     lassign [hold_buffers_to $pin] slack start names
