@@ -52,25 +52,33 @@ proc timing_pin {name} {
   return $pin
 }
 
-# Setup slack of the worst path to a pin and the hold buffers on it
+# Setup slack of the worst path to a pin and the gates of its data path
+# that drive a Y output, hold buffers first
 proc hold_buffers_to {pin} {
   set ends [find_timing_paths -path_delay max -to $pin]
   if {[llength $ends] == 0} {
     return [list 1e6 {}]
   }
   set path [[lindex $ends 0] path]
-  set found {}
+  set start [[$path start_path] pin]
+  set buffers {}
+  set gates {}
   foreach path_pin [$path pins] {
+    if {$path_pin eq $start} {
+      break
+    }
     set inst [$path_pin instance]
-    if {$inst eq "NULL" || $inst eq ""} {
+    if {$inst eq "NULL" || $inst eq "" || [get_name [$path_pin port]] ne "Y"} {
       continue
     }
     set name [get_full_name $inst]
-    if {[regexp {^hold[0-9]+$} $name] && [get_name [$path_pin port]] eq "Y"} {
-      lappend found $name
+    if {[regexp {^hold[0-9]+$} $name]} {
+      lappend buffers $name
+    } else {
+      lappend gates $name
     }
   }
-  return [list [expr {1e12 * [[lindex $ends 0] slack]}] $found]
+  return [list [expr {1e12 * [[lindex $ends 0] slack]}] [concat $buffers $gates]]
 }
 
 # ---------------------------------------------------------------------------
@@ -108,12 +116,13 @@ check_antennas -report_file $out_dir/6_4_route_repair.antenna.rpt
 # ---------------------------------------------------------------------------
 # Faster Vt on the link paths
 # ---------------------------------------------------------------------------
-# On a path below the setup margin, a hold buffer takes the next faster Vt
-# while every path through it keeps the hold margin, until the path meets
-# the margin.  The swaps come after routing and outside the global router's
+# On a path below the setup margin, a hold buffer, or else another gate of
+# the path, takes the next faster Vt while every path through it keeps the
+# hold margin, until the path meets the margin.  In run g1250-11 hold
+# buffers alone left word_data[72] at -2.8 ps, all four of them in SLVT.  The swaps come after routing and outside the global router's
 # session, which would otherwise route their nets again.
 set faster_vt {R L L SL}
-proc faster_hold_buffer {names} {
+proc faster_cell {names} {
   foreach name $names {
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] ||
@@ -143,24 +152,24 @@ foreach endpoint $endpoints {
     if {$slack >= $eco_setup_margin} {
       break
     }
-    set swap [faster_hold_buffer $names]
+    set swap [faster_cell $names]
     if {[llength $swap] == 0} {
       break
     }
-    puts [format "route: %s on the path to %s from %s to %s (setup was %.1f ps)" \
+    puts [format "route: %s from %s to %s on the path to %s (setup was %.1f ps)" \
       {*}$swap $endpoint $slack]
     incr swapped
   }
 }
-puts "route: $swapped hold buffers took a faster Vt"
+puts "route: $swapped cells took a faster Vt"
 
 set violations [expr {[llength [read_violations $drc]] / 2}]
 set handle [open $out_dir/6_4_route_repair.metrics w]
 puts $handle [format "%-26s %d" macro_pins_cut [llength $repairs]]
 puts $handle [format "%-26s %d" extracted_slew_violations $slews]
-puts $handle [format "%-26s %d" hold_buffers_faster_vt $swapped]
+puts $handle [format "%-26s %d" cells_faster_vt $swapped]
 puts $handle [format "%-26s %d" router_violations $violations]
 close $handle
-puts "6_4_route_repair: [llength $repairs] macro pins cut, $swapped hold buffers made faster, $violations router violations"
+puts "6_4_route_repair: [llength $repairs] macro pins cut, $swapped cells made faster, $violations router violations"
 
 save_stage 6_4_route_repair
