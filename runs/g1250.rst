@@ -237,7 +237,67 @@ grade's top were not run, because they need its final database.
 
 .. image:: dpoa_top_1250_placed.png
 
-6 Margins carried over from release 1.0
+6 Top, second and third attempts (runs g1250-6 to -11)
+=====================================================
+
+The top's misses in g1250-5 were read path by path with sign-off's
+constraints at one corner at a time. Every failing link path carried hold
+buffers that the routed layout no longer needed::
+
+   lnk_crd_count[1]   setup SS -13.2 ps   hold FF +86.1 ps   4 hold buffers, 83 ps at FF
+   word_data[62]      setup SS  -7.8 ps   hold FF +37.5 ps   3 hold buffers, 57 ps at FF
+
+The buffers were inserted at the clock tree and at global route. There the
+tree's mean arrival at FF was 274 ps, so the neighbour offset that the
+output minimum delays take was 82 ps; routed, the tree arrives 15 to 23 ps
+later and the offset is 67 ps. The repair margins (10 ps at the tree, 15
+ps at global route) came on top. The grade's top therefore repairs on
+extracted wires with a script of its own
+(``flow/grade_1250/dpoa_top/route_repair.tcl``), in place of the shared one
+that had stopped with RSZ-0074. The runs are listed in the following table.
+Figures are sign-off's constraints timed one corner at a time on the
+stage's database with the flow's extraction.
+
+=========  ==============================================  ===========  =========  ===============================
+Run        Change                                          Setup (SS)   Hold (FF)  Result
+=========  ==============================================  ===========  =========  ===============================
+g1250-6    remove hold buffers on paths below 30 ps of     -30.4        +3.8       67 removed; hold repair put 30
+           setup while 10 ps of hold remains by estimate                           back, on routes read 35 ps short
+g1250-7    removal only where 20 ps of hold remains        -0.6         +10.2      25 removed; two link inputs
+                                                                                   still miss
+g1250-8    the path's hold buffers take a faster Vt        +11.0        +0.2       hold repair could no longer
+           where none can leave                                                    mend ``word_valid``
+g1250-9    Vt step after hold repair                       --           --         segmentation fault
+g1250-10   path ends taken by name before each search      +17.5        +9.1       the ECO's router stopped on
+                                                                                   seven nets (DRT-0206)
+g1250-11   no removal; Vt swaps after routing              RESULT11
+=========  ==============================================  ===========  =========  ===============================
+
+Each removal was checked against the hold of its path at both corners,
+from the path's own start: a search through the buffer's pin leaves the
+pin in the timer's path filter, where it counts as constrained and the
+buffer can no longer be removed (RSZ-0097). The router is not told of a
+merge (GRT-0703 on the next estimate), so a sink of each merged net was
+taken off and put back to mark it. In g1250-10 the stage itself routed
+clean, but in the next stage's ECO the global router gave seven nets
+guides that miss a pin, and detailed routing stopped::
+
+   Error: net2411 1 pin not visited #guides = 37
+   [ERROR DRT-0206] checkConnectivity error.
+
+Four of the seven nets joined hold buffers whose Vt had been swapped in
+the global router's session, one was merged, and two had not been touched.
+g1250-11 therefore removes no buffer and swaps Vt only after detailed
+routing, outside that session: a cell of another Vt has the same footprint
+and pins in this library, so wires and guides stay as they are, and the
+timer's hold check after each swap needs no new wires. ``repair_timing
+-setup`` is not run there: on this database it stopped in rebuffering
+(RSZ-0074) and, in a trial before g1250-6, with a segmentation fault in
+buffer removal, whose slew estimate reads the loaded global routes. The
+fault in g1250-9 was the script's own: a path end does not outlive the next
+search.
+
+7 Margins carried over from release 1.0
 =======================================
 
 The release's three thinnest figures read as follows in the grade.
@@ -261,7 +321,7 @@ release's earliest top flops (the spine stations' inputs) stood at 434 ps.
 The thinnest partition budget is now the scan outputs' hold at FF in
 function mode, 13.3 ps over its -54 ps.
 
-7 What failed or was not run
+8 What failed or was not run
 ============================
 
 * The released testbench's ``test=reconfig`` run stops itself at 0.8 ns at

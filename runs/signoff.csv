@@ -13,6 +13,20 @@ dpoa_adapter,setup_slack_ns,0.021737
 dpoa_adapter,synth_cells,9676
 dpoa_adapter,timed_endpoints,7988
 dpoa_adapter,wire_length_um,147366
+dpoa_adapter_1250,bench_latency_cycles,13
+dpoa_adapter_1250,bench_link_gbps,160
+dpoa_adapter_1250,cell_area_um2,1728.21
+dpoa_adapter_1250,core_area_um2,7121.57
+dpoa_adapter_1250,die_area_um2,7655.32
+dpoa_adapter_1250,excepted_endpoints,8
+dpoa_adapter_1250,exceptions,4
+dpoa_adapter_1250,hold_slack_ns,0.010618
+dpoa_adapter_1250,period_ns,0.8
+dpoa_adapter_1250,power_mw,24.224
+dpoa_adapter_1250,setup_slack_ns,0.016069
+dpoa_adapter_1250,synth_cells,9676
+dpoa_adapter_1250,timed_endpoints,7988
+dpoa_adapter_1250,wire_length_um,143981
 dpoa_top,bench_latency_cycles,13
 dpoa_top,bench_link_gbps,143.98
 dpoa_top,cell_area_um2,2614.22
@@ -28,3 +42,18 @@ dpoa_top,setup_slack_ns,0.005724
 dpoa_top,synth_cells,15905
 dpoa_top,timed_endpoints,13864
 dpoa_top,wire_length_um,131192
+dpoa_top_1250,bench_latency_cycles,13
+dpoa_top_1250,bench_link_gbps,160
+dpoa_top_1250,cell_area_um2,2650.8
+dpoa_top_1250,core_area_um2,41542.5
+dpoa_top_1250,die_area_um2,42467.2
+dpoa_top_1250,excepted_endpoints,772
+dpoa_top_1250,exceptions,12
+dpoa_top_1250,hold_slack_ns,0.00993
+dpoa_top_1250,max_delays_ns,0.8
+dpoa_top_1250,period_ns,0.8
+dpoa_top_1250,power_mw,101.445
+dpoa_top_1250,setup_slack_ns,-0.003168
+dpoa_top_1250,synth_cells,15905
+dpoa_top_1250,timed_endpoints,13864
+dpoa_top_1250,wire_length_um,136958
