@@ -237,7 +237,7 @@ grade's top were not run, because they need its final database.
 
 .. image:: dpoa_top_1250_placed.png
 
-6 Top, second and third attempts (runs g1250-6 to -11)
+6 Top, second and third attempts (runs g1250-6 to -13)
 =====================================================
 
 The top's misses in g1250-5 were read path by path with sign-off's
@@ -270,7 +270,11 @@ g1250-8    the path's hold buffers take a faster Vt        +11.0        +0.2    
 g1250-9    Vt step after hold repair                       --           --         segmentation fault
 g1250-10   path ends taken by name before each search      +17.5        +9.1       the ECO's router stopped on
                                                                                    seven nets (DRT-0206)
-g1250-11   no removal; Vt swaps after routing              RESULT11
+g1250-11   no removal; hold buffers' Vt swapped after      -2.8         +9.9       clean run: 107 swaps, one link
+           routing                                                                 input still misses
+g1250-12   the path's other gates too, once its hold       +2.2         +9.9       met
+           buffers are SLVT
+g1250-13   clean run of the committed flow                 +2.2         +9.9       met; 126 swaps as in g1250-12
 =========  ==============================================  ===========  =========  ===============================
 
 Each removal was checked against the hold of its path at both corners,
@@ -297,44 +301,143 @@ buffer removal, whose slew estimate reads the loaded global routes. The
 fault in g1250-9 was the script's own: a path end does not outlive the next
 search.
 
-7 Margins carried over from release 1.0
+7 Clean runs (g1250-11, g1250-13)
+=================================
+
+Run g1250-11 is ``make signoff GRADE=1250 NUM_CORES=8`` in a fresh clone
+whose ``build/`` started empty. The stages were built by make in that one
+folder in steps, as the top's repair changed: the partition from commit
+f5c6cd9, the top to detailed route from c66749f, and the rest, with both
+sign-off runs (``--record``) and the project's scripts, from d1bc987. No
+stage input of the earlier steps changed in the later commits, and their
+stamps reported them up to date. The partition came out equal to the hand
+run g1250-5 (same stage metrics and end-point reports). Sign-off ended::
+
+   SIGNOFF FAIL dpoa_adapter_1250 (not signed off): 23 passed; failed: record; open: bench, coverage, mutants, gatesim
+   OPEN  slack        35 of 36 items passed, 64 s
+        fail setup/func/SS: -0.003168 ns (at least 0), lnk_rx_data[72] to u_link_ingress.word_data[72]$_DFFE_PP_/D; 1 of 6528 endpoints miss
+   SIGNOFF FAIL dpoa_top_1250 (not signed off): 22 passed; failed: record; open: bench, coverage, mutants, gatesim, slack, levels
+
+``record`` failed at both levels only because the pending rows that said
+no recorded run existed were still listed; they are removed. DRC, LVS,
+routing, power, drop, clocks and electrical checks passed at both levels.
+The project's scripts gave::
+
+   flat_timing: FAIL, worst slack -4.0 ps (slow func setup)
+   clock_tree: PASS, clk at the slow corner over 8225 sinks: latest 507.2 ps (bar 595), spread 50.5 ps (bar 100)
+   partition_budgets: 0 of 136 instance rows over budget, PASS
+   check_floorplan: 15 passed, 0 failed, 0 skipped
+   SLVT_SHARE PASS (partition 2.70%, top 6.63%, total 3.79% of 70,431 cells)
+   SCAN_SHIFT PASS (all 9393 scan flops known after the shift)
+   RESET_XSIM PASS
+
+In g1250-11 the Vt step took hold buffers only, and all four on
+``word_data[72]`` were SLVT when it stopped. The committed flow lets it
+then take the path's other gates (the port buffer ``input2309``, LVT to
+SLVT, closed that path). Run g1250-12 is that flow, run by hand with 6
+threads from the detailed-routed top of g1250-5, whose stage metrics equal
+g1250-11's (stages 6_4 to the views, with the commands that make issues);
+sign-off's timing (``--only
+slack,clocks,electrical``, not recorded) and the project's scripts read::
+
+   setup/func/SS  +1.7 ps (lnk_rx_data[1] to word_data[1]), hold/func/FF +9.9 ps (word_valid)
+   flat_timing: PASS, worst slack 0.9 ps (slow func setup)
+   clock_tree: PASS, latest 507.2 ps, spread 50.5 ps
+   SLVT_SHARE PASS (top 6.72%, total 3.82% of 70,431 cells)
+
+Run g1250-13 repeats ``make signoff GRADE=1250 NUM_CORES=8`` in the same
+folder at commit bf0a9f1, which holds the committed flow; only the top's
+stages from 6_4 on were rebuilt, the rest being up to date by their
+stamps. It recorded both levels and ended::
+
+   SIGNOFF OPEN dpoa_adapter_1250 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+   PASS  slack        36 of 36 items passed, 51 s
+   SIGNOFF OPEN dpoa_top_1250 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, levels
+   flat_timing: PASS, worst slack 0.9 ps (slow func setup)
+   clock_tree: PASS, clk at the slow corner over 8225 sinks: latest 507.2 ps (bar 595), spread 50.5 ps (bar 100)
+   partition_budgets: 0 of 136 instance rows over budget, PASS
+   check_floorplan: 15 passed, 0 failed, 0 skipped
+   SLVT_SHARE PASS (partition 2.70%, top 6.72%, total 3.82% of 70,431 cells)
+   SCAN_SHIFT PASS
+   RESET_XSIM PASS
+
+Every item open at either level is the released bench's ``test=reconfig``
+run at 0.8 ns and the checks that need it (Section 9). The top's setup is
++1.7 ps (``lnk_rx_data[1]`` to ``word_data[1]``) and its hold +9.9 ps at
+FF (``word_valid``), equal to g1250-12.
+
+The grade against the release is listed in the following table.
+
+==================================  ====================  ====================  ====================
+Figure                              release (888.9 ps)    g1250-11 (800 ps)     g1250-13 (800 ps)
+==================================  ====================  ====================  ====================
+setup, partition / top, SS          +21.7 / +5.7 ps       +16.1 / -3.2 ps       +16.1 / +1.7 ps
+hold, partition / top, FF           +12.1 / +11.6 ps      +10.6 / +9.9 ps       +10.6 / +9.9 ps
+flat setup / hold                   +5.7 / +11.6 ps       -4.0 / +6.0 ps        +0.9 / +6.0 ps
+cells, 4 partitions and top         71,840                70,431                70,431
+SLVT share, total                   0%                    3.79%                 3.82%
+power under the workload, SS        98.3 mW               101.4 mW              101.4 mW
+static drop VDD / VSS, top          0.74% / 1.15%         0.76% / 1.13%         0.76% / 1.13%
+clock latest / spread, both levels  515.8 / 82.2 ps       507.2 / 50.5 ps       507.2 / 50.5 ps
+==================================  ====================  ====================  ====================
+
+CI (``.ci/run`` with an empty home) on a fresh clone of commit 13710cb
+passed 13 steps and failed none in 20 minutes, with the grade's bench open
+as listed (run ci-10).
+
+The top's power is 96.9 mW of partitions and register files (four
+partitions at 24.2 mW) and 4.5 mW of its own logic. Its drop stays under
+the top's 2.0% share on the released grid, so the grid was not changed.
+
+.. image:: dpoa_top_1250_routed.png
+
+.. image:: ir_top_vdd_g1250-11.png
+
+.. image:: ir_top_vss_g1250-11.png
+
+8 Margins carried over from release 1.0
 =======================================
 
 The release's three thinnest figures read as follows in the grade.
 
 ==================================  =====================  ==========================
-Figure                              release 1.0            grade 1250 (g1250-5)
+Figure                              release 1.0            grade 1250 (g1250-11)
 ==================================  =====================  ==========================
 top setup, credit return            +5.7 ps at 888.9 ps    met at 800 ps; the top's
                                     (-83.2 ps at 800 ps)   worst is now the link ports
-spine inputs' hold, shift, FF       0.4 ps over -15 ps     35.4 ps over (in_data[0]
+spine inputs' hold, shift, FF       0.4 ps over -15 ps     34.8 ps over (in_data[0]
                                                            of u_adapter2)
-clock spread, both levels           82.2 ps                51.3 ps
+clock spread, both levels           82.2 ps                50.5 ps
 ==================================  =====================  ==========================
 
-The credit-return cone met after repair, which swapped 1,258 of the top's
-cells to SLVT; which of them lie in that cone was not counted. The spine inputs' hold moved because
-the grade's partition sinks arrive earlier (281.9 ps mean against 299.0) while
-the top's spine registers did not. The spread fell because the top's flops
-came out at 474 to 507 ps and the partitions' at 456 to 501 ps, where the
-release's earliest top flops (the spine stations' inputs) stood at 434 ps.
-The thinnest partition budget is now the scan outputs' hold at FF in
-function mode, 13.3 ps over its -54 ps.
+The credit-return cone met after the top's repair at the tree and global
+route, which put 1,299 of the top's cells in SLVT (1,258 in g1250-5);
+which of them lie in that cone was not counted. The spine inputs' hold
+moved because the grade's partition sinks arrive earlier (281.9 ps mean
+against 299.0) while the top's spine registers did not. The spread fell
+because the top's flops came out at 474 to 507 ps and the partitions' at
+457 to 502 ps, where the release's earliest top flops (the spine stations'
+inputs) stood at 434 ps. The thinnest partition budget is now the scan
+inputs' hold at FF in function mode, 13.5 ps over its -15 ps.
 
-8 What failed or was not run
+9 What failed or was not run
 ============================
 
 * The released testbench's ``test=reconfig`` run stops itself at 0.8 ns at
-  both levels : with 39 words
-  pending it cannot tell the apply's outcome. Bench, coverage, mutants and
-  gate-level simulation of the grade are open for that reason alone; the
-  other ten runs pass, with 160 Gb/s and 13 cycles.
-* The top has no final database: its repair on extracted wires stopped
-  with RSZ-0074, and setup misses by 13.2 ps on 12 link ports. The top's
-  power, drop, DRC, LVS, scan shift and four-state reset of the grade were
-  not run.
-* Every run of the grade was a development run. The stages after detailed
-  route were run by hand, and no clean ``make signoff GRADE=1250``, no
-  recorded run and no release run exist.
+  both levels: with 39 words pending it cannot tell the apply's outcome.
+  Bench, coverage, mutants and gate-level simulation of the grade are open
+  for that reason alone, and so is the top's level check, which needs the
+  partition's run to pass. The other runs pass, with 160 Gb/s and 13
+  cycles. The grade therefore cannot reach ``SIGNOFF PASS`` with this
+  bench, and no release run was made.
+* Timing of the grade is met in the recorded clean run g1250-13 with thin
+  margins: top setup +1.7 ps, flat setup +0.9 ps, flat hold +6.0 ps at FF,
+  all on router-link inputs. The stages of the clean runs were built by
+  make in one folder in steps (Section 7), not by one ``make signoff`` from
+  an empty folder; a single such run has not been made.
+* The top's repair on extracted wires runs no ``repair_timing -setup``, and
+  the hold buffers that the tree and global route over-insert on the link
+  ports are only made faster, not removed; their cause (the neighbour
+  offset counted from the unrouted tree) is not fixed in those stages.
 * The early read clocks for the register files (g1250-3, -4) were taken
   out, not solved.

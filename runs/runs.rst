@@ -60,6 +60,17 @@ g1250-4            partition  global route [3]_   -185.0    -11,824   -122.5  0 
 g1250-5            partition  sign-off [4]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
 g1250-5            top        routed [5]_         -13.2     -52.5     +0.1    0         0    80.3% [1]_   ``g1250.rst``
 ci-9               both       CI, clean clone     --        --        --      --        --   --           ``g1250.rst``
+ci-10              both       CI, clean clone     --        --        --      --        --   --           ``g1250.rst``
+g1250-6            top        wire repair [6]_    -30.4     -69.3     +3.8    0         0    80.3% [1]_   ``g1250.rst``
+g1250-7            top        wire repair [6]_    -0.6      -0.6      +10.2   0         0    80.3% [1]_   ``g1250.rst``
+g1250-8            top        wire repair [6]_    +11.0     0         +0.2    0         0    80.3% [1]_   ``g1250.rst``
+g1250-9            top        wire repair         --        --        --      0         --   80.3% [1]_   ``g1250.rst``
+g1250-10           top        ECO, DRT-0206 [6]_  +17.5     0         +9.1    0         --   80.3% [1]_   ``g1250.rst``
+g1250-11           partition  sign-off, clean     +16.1     0         +10.6   0         0    --           ``g1250.rst``
+g1250-11           top        sign-off, clean     -3.2      -3.2      +9.9    0         0    80.3% [1]_   ``g1250.rst``
+g1250-12           top        views [7]_          +1.7      0         +9.9    0         0    80.3% [1]_   ``g1250.rst``
+g1250-13           partition  sign-off, clean     +16.1     0         +10.6   0         0    --           ``g1250.rst``
+g1250-13           top        sign-off, clean     +1.7      0         +9.9    0         0    80.3% [1]_   ``g1250.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.
@@ -70,3 +81,8 @@ ci-9               both       CI, clean clone     --        --        --      --
 .. [4] Not a clean run: the stages after detailed route were run by hand.
 .. [5] Repair on extracted wires stopped with RSZ-0074; sign-off's timing on
    the detailed-routed database.
+.. [6] The grade's own repair on extracted wires; sign-off's constraints
+   timed one corner at a time on its database with the flow's extraction.
+.. [7] The committed flow run by hand from the detailed-routed top of
+   g1250-5 (equal to g1250-11's) with 6 threads; sign-off's timing only,
+   not recorded.

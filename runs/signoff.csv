@@ -52,8 +52,8 @@ dpoa_top_1250,exceptions,12
 dpoa_top_1250,hold_slack_ns,0.00993
 dpoa_top_1250,max_delays_ns,0.8
 dpoa_top_1250,period_ns,0.8
-dpoa_top_1250,power_mw,101.445
-dpoa_top_1250,setup_slack_ns,-0.003168
+dpoa_top_1250,power_mw,101.447
+dpoa_top_1250,setup_slack_ns,0.001725
 dpoa_top_1250,synth_cells,15905
 dpoa_top_1250,timed_endpoints,13864
 dpoa_top_1250,wire_length_um,136958

@@ -81,60 +81,62 @@ off** and no release 1.1 has been cut. Its record is `runs/g1250.rst`.
   `signoff/pending`, and the grade cannot reach `SIGNOFF PASS` with this
   bench. The other runs pass: the workload reads 160 Gb/s and the latency
   13 cycles.
-- The partition meets 800 ps in run g1250-5 (setup +16.1 ps, hold +10.6
-  ps, 343 SLVT cells of 12,713, 24.2 mW, drop 0.23% and 0.14%); its
-  sign-off passed 24 checks and failed only `record`, since no recorded run
-  of the grade exists yet.
-- The top's first attempt on the final partition misses: its repair on
-  extracted wires stopped with a tool error (RSZ-0074), and sign-off's
-  timing on the detailed-routed top reads setup -13.2 ps on 12 router-link
-  ports (`lnk_crd_count` outputs, `lnk_rx_data` inputs), hold +0.07 ps;
-  flat timing reads -29.5 ps and hold -4.2 ps. The credit-return cone that
-  missed by 83 ps on the release at 800 ps now meets.
-- The stages of g1250-5 after detailed route were run by hand with the
-  committed scripts, so the grade has not had its clean `make signoff
-  GRADE=1250` yet.
+- Apart from that bench, the grade meets its targets in the recorded clean
+  run g1250-13 (`make signoff GRADE=1250 NUM_CORES=8` in a fresh clone,
+  commit bf0a9f1): every other sign-off check passed at both levels
+  (`SIGNOFF OPEN`, 23 passed at each), and so did every project script.
+  Timing is met with thin margins on router-link inputs: top setup +1.7 ps,
+  hold +9.9 ps at FF, flat setup +0.9 ps and hold +6.0 ps.
+- The top's repair on extracted wires is the grade's own
+  (`flow/grade_1250/dpoa_top/route_repair.tcl`): hold buffers that the
+  tree and global route over-inserted on the link ports, and then the
+  path's other gates, take a faster Vt after routing. The shared repair
+  stopped there with a tool error (RSZ-0074), and removing the buffers
+  broke the next stage's routing (DRT-0206). Three attempts are recorded in
+  `runs/g1250.rst`; the earlier clean run g1250-11 missed the top by 3.2 ps.
+- The clean runs' stages were built by make in one folder in steps as the
+  top's repair changed, each step reporting the earlier stages up to date
+  by their stamps; one `make signoff` from an empty folder at the final
+  commit has not been made.
 
-The 1.125 GHz grade's stage inputs did not change: at the last commit that
-changes any of them, `make views NUM_CORES=8` on the rebuilt release build
-reported all 36 stages up to date, and that rebuild equalled closure-2. The
-release-1.0 runs therefore stand for it.
+The 1.125 GHz grade's stage inputs did not change: the grade's own repair
+script is read only by the grade, and `make -n views NUM_CORES=8` expands
+every 1.125 GHz recipe exactly as before, so all its stage stamps stand.
+The release-1.0 runs therefore stand for it.
 
 ## Targets
 
 The targets of the statement of work against the release runs of the
-1.125 GHz grade and the development run g1250-5 of grade 1250. Runs are
+1.125 GHz grade and the recorded clean run g1250-13 of grade 1250. Runs are
 recorded in `runs/`.
 
-| Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-5) |
+| Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-13) |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, top -13.2 ps on the detailed-routed top [a], flat -29.5 ps |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, top +0.07 ps [a], flat -4.2 ps |
-| APB clock, asynchronous | 10 ns | met; crossings listed and passed | partition crossings passed; top not run |
-| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | partition shift timed at every corner; top and gate-level shift not run |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | 507.2 ps latest of 8,225 clk sinks (SS) [a] |
-| Skew across both levels | <= 100 ps | 82.2 ps | 51.3 ps [a] |
-| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; link ports miss by up to 13.2 ps [a] |
-| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%, top 6.4%, 3.7% of 70,427 cells [a] |
-| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; top not run |
-| Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 24.2 mW a partition; top not run |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, top +1.7 ps, flat +0.9 ps |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, top +9.9 ps, flat +6.0 ps (FF) |
+| APB clock, asynchronous | 10 ns | met; crossings listed and passed | met; crossings passed at both levels |
+| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | shift timed at every corner; 19 chains shift at gate level |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | 507.2 ps latest of 8,225 clk sinks (SS) |
+| Skew across both levels | <= 100 ps | 82.2 ps | 50.5 ps |
+| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; met |
+| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%, top 6.7%, 3.8% of 70,431 cells |
+| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; top 0.76% / 1.13% |
+| Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 101.4 mW, 24.2 mW a partition |
 | Sustained link throughput | >= 143 Gb/s; >= 159 Gb/s at 1.25 GHz | 143.98 Gb/s | 160 Gb/s |
 | Empty-buffer latency | <= 15 cycles | 13 cycles | 13 cycles |
-| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | 70,427 cells (4 x 12,713 + 19,575 [a]), 32 macros |
+| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | 70,431 cells (4 x 12,713 + 19,579), 32 macros |
 | Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | not judged: the bench's reconfig run stops at 0.8 ns |
-| Flat timing across both levels | met | met at SS and FF in func and shift | fails: -29.5 ps setup, -4.2 ps hold [a] |
-| Partition budgets in all four instances | met | 0 of 136 rows over | 0 of 136 rows over [a] |
-
-[a] On the top as detailed-routed in run g1250-5, before any repair on
-extracted wires, with the grade's final partition.
+| Flat timing across both levels | met | met at SS and FF in func and shift | met at SS and FF in func and shift (setup +0.9 ps, hold +6.0 ps) |
+| Partition budgets in all four instances | met | 0 of 136 rows over | 0 of 136 rows over |
 
 ## Open items
 
 `signoff/pending` lists only grade 1250 rows: the released bench's
 `test=reconfig` run at 0.8 ns and the checks that need every run to pass
-(bench, coverage, mutants and gate-level simulation at both levels), the
-grade's missing record, and the top's setup and flat timing of run g1250-5. The 1.125 GHz grade has no open
-sign-off item; what stays listed for it is in the release note above.
+(bench, coverage, mutants and gate-level simulation at both levels), and
+the top's level check, which needs the partition's run to pass. The
+1.125 GHz grade has no open sign-off item; what stays listed for it is in
+the release note above.
 
 ## Tools
 
@@ -162,7 +164,8 @@ It ends with a line `ci: N passed, M failed`. A run of one of the project's
 own checks that fails and stands in `signoff/pending` is printed as open and
 counted neither as passed nor as failed. On a clean clone it took 13 to 17 minutes
 with 4 threads and passed every step (runs ci-4 to ci-8); with the grade's
-steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9). The back end, the whole
+steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9), and on commit
+13710cb 20 minutes with 13 passed (run ci-10). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2 and run from `make signoff`, outside CI.
 
