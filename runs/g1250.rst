@@ -307,7 +307,8 @@ search.
 Run g1250-11 is ``make signoff GRADE=1250 NUM_CORES=8`` in a fresh clone
 whose ``build/`` started empty. The stages were built by make in that one
 folder in steps, as the top's repair changed: the partition from commit
-f5c6cd9, the top to detailed route from c66749f, and the rest, with both
+f5c6cd9, the top to global route from c66749f and its detailed route from
+cca4782, the repair of g1250-10 from 4df1e10, and the rest, with both
 sign-off runs (``--record``) and the project's scripts, from d1bc987. No
 stage input of the earlier steps changed in the later commits, and their
 stamps reported them up to date. The partition came out equal to the hand
