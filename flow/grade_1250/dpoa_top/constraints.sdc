@@ -102,11 +102,22 @@ set test_inputs  [concat [get_ports {scan_en test_mode}] $clk_scan_inputs]
 # The flow's sessions load both corners, so their output minimum delays take
 # the fast corner's own offset; with the slow one, hold repair padded the
 # link outputs at the fast corner past their setup budget at the slow one.
+#
+# The clock stage times the tree on placement estimates, which put it 15 ps
+# early at the fast corner against its routed wires (274.4 ps against 289.3
+# ps, run g1250-13). That stage names the routed tree offset it expects,
+# and the arrival here takes it, scaled to the fast corner, so that hold
+# repair pads the outputs for the offset that routing will give. Global
+# route sets the tree to that offset itself and names none.
 set hold_offset $neighbour_offset
 if {![info exists ::env(SIGNOFF_ROLE)] && [info exists ::timing_corners] &&
     "fast" in $::timing_corners && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    set hold_offset [expr {max(0.0, 595.0 * [dict get $insertion_scales fast] -
-        [mean_clock_arrival clk fast])}]
+    set fast_scale [dict get $insertion_scales fast]
+    set fast_arrival [mean_clock_arrival clk fast]
+    if {[info exists ::unrouted_tree_offset]} {
+        set fast_arrival [expr {$fast_arrival + $::unrouted_tree_offset * $fast_scale}]
+    }
+    set hold_offset [expr {max(0.0, 595.0 * $fast_scale - $fast_arrival)}]
 }
 
 set input_max  [expr {$link_budget + $neighbour_offset}]
