@@ -297,6 +297,8 @@ max delay of the three top bounds           888.9 ps            800 ps
 partition spine budget                      431 ps              387 ps
 output hold minima in the flow's sessions   slow corner's       fast corner's
                                                                 (partition)
+top output hold minima at the clock stage   fast arrival        fast arrival plus
+                                            as measured         15 ps
 setup of scan data pins in the flow         timed               left out
 ==========================================  ==================  ==================
 
@@ -314,3 +316,16 @@ Section 8.4). The flow also drops the setup check of every SI pin, which
 with ``scan_en`` free it would otherwise time at 800 ps. Sign-off and the
 views set ``SIGNOFF_ROLE`` and time both in their own modes and corners, so
 neither row is an exception of sign-off.
+
+The top's clock stage times the new tree on placement estimates, which
+put it early against its routed wires (274.4 ps at FF against 289.3 ps
+routed, run g1250-13). Global route moves the tree by the routed offset of
+25 ps at the slow corner, and the routed tree lands there. The clock stage
+therefore adds that offset, scaled to the fast corner (15 ps), to the fast
+arrival from which the output hold minima are taken, so that hold repair
+pads the link and scan outputs for the neighbour offset that routing
+gives (67 ps rather than 82 ps). Global route and the later stages take
+the arrival as measured. The link inputs keep their hold buffers, because
+their minimum of 0 ps counts from a reference register with the early
+derate and no common path credited, which the placement estimate already
+times within a few picoseconds of the routed figure.

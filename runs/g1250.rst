@@ -421,6 +421,91 @@ because the top's flops came out at 474 to 507 ps and the partitions' at
 inputs) stood at 434 ps. The thinnest partition budget is now the scan
 inputs' hold at FF in function mode, 13.5 ps over its -15 ps.
 
+10 Link hold at its cause (run g1250-14)
+=======================================
+
+The top's hold buffers on router-link paths were counted in each stage's
+database of g1250-13 and timed per port with the flow's own sessions
+(both corners, the stage's parasitics) and, on the final database, with
+sign-off's constraints one corner at a time on the flow's extraction. A
+hold buffer is an instance that hold repair named ``hold<N>``; a link path
+is the combinational cone behind a link output port or ahead of a link
+input port. The figures of g1250-13 were::
+
+   stage        link-input cones   link-output cones   hold buffers in all
+   clock tree   505                51                  1,773
+   global route 526                51                  2,538
+   final        530                51                  2,542
+
+   link outputs, hold at FF (worst / mean): clock tree +10.9 / +26.1 ps, final +22.9 / +45.0 ps
+   link inputs, hold at FF per port (worst / mean): clock tree +4.1 / +27.3 ps, final +9.9 / +22.9 ps
+
+Every link hold buffer was placed at the clock stage; global route added 21
+on inputs and none on outputs. The two kinds of port differ. The outputs'
+minimum delays take the neighbour offset from the fast corner's mean
+arrival, which the clock stage reads on the unrouted tree (274.4 ps
+against 289.3 ps routed), so their offset was 82.6 ps where routing gives
+67.7 ps, and the outputs kept 45 ps of hold on average once routed. The
+inputs' minimum of 0 ps counts from a reference register with the early
+derate and no common path credited, which the clock stage's estimate
+already times within 5 ps of the routed figure. Their hold buffers are
+needed by routing too, and 117 of g1250-13's 126 Vt swaps went to them.
+
+Of the two routes, the fast arrival with the routed offset was chosen.
+Leaving link-port hold to the repair on extracted wires would move some 500
+input buffers, which routing needs anyway, into the post-route ECO, where
+the removal trials of g1250-6 to -10 had broken routing. The clock stage
+now names the routed tree offset that global route applies (25 ps at the
+slow corner), and the top's constraints add it, scaled to the fast corner,
+to the arrival of the output hold minima in that stage
+(``flow/grade_1250/dpoa_top/clock.tcl``, ``constraints.sdc``; description
+in the constraints document, Section 8). The placement and all earlier
+stages came out identical (``5_place_detail.odb`` equal byte for byte).
+Run g1250-14 rebuilt the top from that database with 8 threads in a copy
+of g1250-13's build. The results are listed in the following table.
+
+=========================================  ==================  ==================
+Figure                                     g1250-13            g1250-14
+=========================================  ==================  ==================
+link-output hold buffers, clock tree       51                  26
+link-input hold buffers, clock tree        505                 505
+global route, setup SS / hold FF (flow)    -0.3 / -1.4 ps      +17.4 / -1.5 ps
+global route, link inputs' setup, worst    +16.3 ps            +27.0 ps
+global route, link outputs' setup, worst   -0.3 ps             +44.8 ps
+global route, link outputs' hold FF        +34.2 ps            +28.0 ps
+link hold buffers, final (in / out)        530 / 51            523 / 26
+Vt swaps after routing                     126                 69
+top setup SS / hold FF (sign-off)          +1.7 / +9.9 ps      +5.7 / +10.7 ps
+top output setup SS / hold FF (sign-off)   +30.5 / +22.9 ps    +43.8 / +15.6 ps
+flat setup / hold                          +0.9 / +6.0 ps      +4.2 / +6.1 ps
+top cells                                  19,579              19,531
+SLVT share, top / total                    6.72% / 3.82%       6.71% / 3.81%
+=========================================  ==================  ==================
+
+The change is adopted: every figure of the adoption rule is met (top setup
+and flat setup no thinner, flat hold no thinner, fewer swaps). All 69
+swaps are on link inputs; the Vt step stays as the last repair on what the
+inputs leave. Sign-off's timing (``--only slack``) read::
+
+   setup/func/SS 0.005657 ns (at least 0), lnk_rx_valid to u_link_ingress.word_data[55]$_DFFE_PP_/D
+   hold/func/FF 0.010665 ns (at least 0), lnk_rx_valid to u_link_ingress.word_data[6]$_DFFE_PP_/D
+   output_hold/func/FF 0.015609 ns (at least 0), u_credit_return.lnk_crd_hopid[7]$_SDFF_PN0_/QN to lnk_crd_hopid[7]
+
+and ``--only clocks,electrical`` passed 16 and 13 items. Flat timing
+(``make flat_timing GRADE=1250``) read::
+
+   flat_timing: PASS, worst slack 4.2 ps (slow func setup), 44 s
+   fast  func  hold  1       6.1  lnk_rx_valid -> u_link_ingress.word_data[6]$_DFFE_PP_/D
+
+The inputs' hold buffers and their Vt swaps remain. They follow from the
+input minimum of 0 ps at the mean arrival, which this attempt leaves as it
+is. In the 1.125 GHz grade the cause is not seen: its global route could
+not move the tree to the routed offset (475.5 ps against 485 ps planned),
+and the routed tree arrives at FF no later than the clock stage's (280.4
+ps at the tree, 278.5 ps routed, release rebuild), with 14 hold buffers on
+link outputs. Nothing was changed there, and ``make -n views NUM_CORES=8``
+expands its recipes identically before and after the change.
+
 9 What failed or was not run
 ============================
 
