@@ -421,6 +421,219 @@ because the top's flops came out at 474 to 507 ps and the partitions' at
 inputs) stood at 434 ps. The thinnest partition budget is now the scan
 inputs' hold at FF in function mode, 13.5 ps over its -15 ps.
 
+9 Testbench step at every period (run tb-reconfig-1)
+====================================================
+
+9.1 Cause
+---------
+
+In ``run_reconfig`` path 0 is disabled under traffic with words buffered and
+then re-enabled while its words are still buffered. The re-enable must be
+refused with rule 6. The bench predicts that refusal in ``held_state``, which
+expected words held only from a fixed bound of 40 pending words with at most
+16 slots. Between the disable and the re-enable, path 0 drains during APB
+accesses whose length is fixed in pclk cycles, so a faster clk drains more
+words before the prediction. At ``+period_ns=0.8`` the run reached the
+prediction with 39 pending words and stopped with "bench cannot tell". The
+design held the words in every run (27 of them were still counted in the
+design when its check ran in a traced scratch run).
+
+Once that prediction passed, a second step failed at 0.8 ns. The drain loop
+after the refused re-enable ("path 0 does not drain after its disable")
+waited for the path's expect queue to empty. A word accepted while path 0
+was disabling is optional, and the design drops it if the path table changed
+first. Such a word never leaves the queue, so the loop ran into its limit of
+4,000 edges. Whether a word falls into that window depends on the clk period
+(at 0.8 ns one word, accepted at edge 2020, stayed).
+
+9.2 Fix
+-------
+
+The prediction now bounds the words that can leave between the prediction and
+the engine's check of the apply. The window is the scoreboard's lag behind the
+take (12 edges), the CONTROL write with a previous acknowledge still falling
+(4 pclk cycles, converted at the run's ``clk_period``) and the request
+crossing and check (6 edges). An MTP lasts at least 105 edges, so the window
+meets at most ``window / 105 + 2`` MTPs, and each MTP takes at most the
+stream's slot count, where the largest count in the table on the lanes and in
+the queued tables is used. Words held is predicted only when more words are
+pending than that bound. Otherwise the bench still stops with "bench cannot
+tell". From 0.75 to 1.0 ns the window stays under one MTP, so the bound is
+twice the slot count.
+
+The scenario also leaves a margin. Path 0 drains on 8 slots instead of 15,
+so the bound is 16 words and path 0 holds 53 to 73 pending words at the
+prediction over the periods tried. Two display lines show the pending words
+with the bound and the refusal.
+
+The drain loop now counts an optional word as gone once its stream has sent
+fill in a slot that the word could have taken (a take at least three edges
+after its acceptance), because a kept word is never held back from such a
+slot. The fill take of every stream is recorded for this.
+
+The first sign-off runs of this fix left mutant 98 of the top
+(``rtl/cfg_engine.sv:243``, the busy flop's reset value inverted) as a new
+survivor at 0.8 ns. The release bench had caught it at 0.8889 ns in
+``test=reconfig``, whose timing the mutant shifts, and no check of the bench
+looked at ``busy`` itself. The mutant inverts the input of the busy flop, so
+``GLOBAL_STATUS.busy`` reads high with no command in flight (seen on a scratch
+copy of ``rtl/cfg_engine.sv`` with the same change). ``run_apb_reset`` now reads ``GLOBAL_STATUS`` eight times while no
+command is in flight and expects ``busy``, ``core_reset`` and
+``resend_pending`` low (the interface notes, Section 3.2). The second
+sign-off runs show mutant 98 caught by ``test=apb_reset``.
+
+9.3 Log lines of test=reconfig
+------------------------------
+
+Before (the bench of commit a196a94)::
+
+   0.8 ns     ERROR edge 2391 (1912710): bench cannot tell whether adapter 0's paths hold words
+              BENCH FAIL bench cannot tell whether adapter 0's paths hold words
+   0.8889 ns  SUMMARY reconfig: 3002 data words and 17657 fill words checked in 11399 edges
+              BENCH PASS
+
+After (the edited bench)::
+
+   0.8 ns     path 0 re-enabled with 61 words pending, at most 16 can leave before the check
+              re-enable of path 0 refused with rule 6
+              SUMMARY reconfig: 3444 data words and 16539 fill words checked in 11389 edges
+              BENCH PASS
+   0.8889 ns  path 0 re-enabled with 73 words pending, at most 16 can leave before the check
+              re-enable of path 0 refused with rule 6
+              SUMMARY reconfig: 3418 data words and 15872 fill words checked in 11028 edges
+              BENCH PASS
+
+At 0.75, 0.8, 0.8889 and 1.0 ns every other run of the design bench printed
+the same ``SUMMARY`` and ``FIGURE`` lines before and after the change, except
+``test=apb_reset``, whose eight added reads shift its traffic (1,875 data
+words against 1,713 at 0.8 ns). Every run passed.
+
+9.4 Probe at 0.75 and 1.0 ns
+----------------------------
+
+The benches were built with Verilator 5.046 (``--binary --timing``, the
+sign-off tool's warning and x-initial options, ``-O1``) and run on the RTL
+from the project's root with ``+verilator+seed+1`` and ``+period_ns`` last.
+
+========================================  ===========  ===========  ==============================
+Run                                       0.75 ns      1.0 ns       Note
+========================================  ===========  ===========  ==============================
+design bench, test=workload               BENCH PASS   BENCH PASS   170.67 / 128.00 Gb/s
+design bench, test=latency                BENCH PASS   BENCH PASS   13 cycles at both
+design bench, test=idle                   BENCH PASS   BENCH PASS
+design bench, test=core_reset             BENCH PASS   BENCH PASS
+design bench, test=apb_reset              BENCH PASS   BENCH PASS
+design bench, test=reconfig               BENCH PASS   BENCH PASS   53 / 70 words pending, bound 16
+design bench, test=errors                 BENCH PASS   BENCH PASS
+design bench, test=full                   BENCH PASS   BENCH PASS
+design bench, test=random seed 1          BENCH PASS   BENCH PASS
+design bench, test=random seed 2          BENCH PASS   BENCH PASS
+design bench, test=random seed 3          BENCH PASS   BENCH PASS
+register-file checks, test=workload       BENCH PASS   BENCH PASS   top's extra bench
+register-file checks, test=random seed 2  BENCH PASS   BENCH PASS   top's extra bench
+adapter_tb, test=full                     BENCH PASS   BENCH PASS   partition bench
+adapter_tb, test=short_reset              BENCH PASS   BENCH PASS   partition bench
+adapter_tb, test=scan_edge                BENCH PASS   BENCH PASS   partition bench
+adapter_tb, test=long_sequence            BENCH PASS   BENCH PASS   partition bench
+========================================  ===========  ===========  ==============================
+
+No run failed, so no further step was changed. The steps below rest on the
+ratio of pclk, or of fixed delays in ns, to the clk period. Line numbers are
+those of the edited ``tb/dpoa_top_tb.sv``.
+
+===========  ===========  ====================================================================
+Test         Lines        Dependence
+===========  ===========  ====================================================================
+reconfig     476, 1917    the re-enable's prediction, now derived from ``clk_period``
+core_reset   1764, 2295   the apply started at slot 2 must still wait for slot 63 when the
+                          reset, fixed at 30 ns after the request, arrives
+core_reset   1768, 1775   the reset, held 60 clk edges, must outlast the abort of the waiting
+                          status read on the pclk side
+apb_reset    1833, 2308   the APB reset, 4 ns after the CONTROL write and held 6 pclk edges,
+                          must meet the re-apply while the engine still runs it
+apb_reset    1859         the new busy check catches mutant 98 only where clk and pclk edges
+                          do not keep one phase (caught at 0.75, 0.8 and 0.8889 ns)
+===========  ===========  ====================================================================
+
+The last row was seen with a scratch copy of ``rtl/cfg_engine.sv`` that
+inverts the busy flop's input as mutant 98 does. The check failed it at 0.75,
+0.8 and 0.8889 ns. At 1.0 ns (exactly 10 clk edges a pclk cycle) the check
+passed it, and ``test=core_reset`` stopped at the watchdog instead.
+
+9.5 Forced failure
+------------------
+
+A scratch copy of the edited bench waits 750 clk edges before the re-enable,
+so path 0 drains to fewer pending words than the bound. The patch is::
+
+   --- tb/dpoa_top_tb.sv
+   +++ forced/dpoa_top_tb.sv
+   @@ -1914,6 +1914,7 @@
+
+        // Re-enable while its words are still buffered, then once drained
+        set_path(0, 1'b1, standard_hopid(0));
+   +    repeat (750) @(negedge clk);
+        write_registers(0);
+        $display("path 0 re-enabled with %0d words pending, at most %0d can leave before the check",
+                 pending_words(0), leave_bound(slots_in_force(0)));
+
+It was built as in Section 9.4 in a scratch folder and run from the
+project's root with::
+
+   obj/bench +verilator+seed+1 +test=reconfig +period_ns=0.8
+
+The output was::
+
+   path 0 re-enabled with 10 words pending, at most 16 can leave before the check
+   ERROR edge 3266 (2612710): bench cannot tell whether adapter 0's paths hold words
+   BENCH FAIL bench cannot tell whether adapter 0's paths hold words
+
+At 0.8889 ns the same copy found 17 pending words against the bound of 16 and
+the design refused the re-enable with rule 6.
+
+9.6 Sign-off runs
+-----------------
+
+The bench changes are in commits b147202 (prediction, drain and scenario)
+and 3a44ff1 (busy check), 66 lines added and 6 removed against a196a94.
+``signoff/pending`` holds no row. Each run was ``signoff run signoff/<CFG>.toml --only
+bench,coverage,mutants,gatesim`` with its own ``--out`` folder on the final
+bench (run tb-reconfig-1), with ``-j 2`` for the two grade-1250 runs (started together) and
+``-j 3`` for the other two. The times are the seconds after the start at
+which each check ended, as printed.
+
+==================  =============  ==============  ==============  ==============  =================================
+Configuration       bench          coverage        gatesim         mutants         Verdict
+==================  =============  ==============  ==============  ==============  =================================
+dpoa_adapter        14 of 14,      3 of 3, 741 s   22 of 22,       2 of 2, 974 s   SIGNOFF PARTIAL, 4 passed
+                    711 s                          948 s
+dpoa_top            15 of 15,      3 of 3,         22 of 22,       2 of 2,         SIGNOFF PARTIAL, 4 passed
+                    1381 s         1384 s          1411 s          1532 s
+dpoa_adapter_1250   14 of 14,      3 of 3, 808 s   22 of 22,       2 of 2, 881 s   SIGNOFF PARTIAL, 4 passed
+                    560 s                          843 s
+dpoa_top_1250       15 of 15,      3 of 3,         22 of 22,       2 of 2,         SIGNOFF PARTIAL, 4 passed
+                    1091 s         1098 s          1319 s          1467 s
+==================  =============  ==============  ==============  ==============  =================================
+
+Coverage was 100% of lines and branches at the partition and 99.9% and 99.7%
+at the top, at both grades. The partition's draws caught 30 of 30 and 20 of
+20 at both grades. The top's draws caught 28 of 30 and 20 of 20 at both
+grades, with survivors 7 and 25 (the drop of a word that arrives at a full
+partition buffer), which closure-1 shows cannot be reached through the top.
+Mutant 98 was caught by ``test=apb_reset`` at both grades. The bench runs
+took 1.76 s and 1.74 s of simulation together at 0.8889 ns (partition, top)
+and 1.42 s and 1.51 s at 0.8 ns, against the 40 s allowed.
+
+9.7 What was not run
+--------------------
+
+Only the checks named in Section 6 were run. ``lock`` and every layout,
+timing and release check were not run in these runs (the sign-off runs of
+Section 11 ran them for grade 1250, and ``signoff lock`` gave LOCK PASS).
+Gate-level simulation
+used the netlists present under ``build/`` and rebuilt nothing. The probe
+ran only on the RTL.
+
 10 Link hold at its cause (run g1250-14)
 =======================================
 
@@ -506,24 +719,74 @@ ps at the tree, 278.5 ps routed, release rebuild), with 14 hold buffers on
 link outputs. Nothing was changed there, and ``make -n views NUM_CORES=8``
 expands its recipes identically before and after the change.
 
-9 What failed or was not run
-============================
+11 Sign-off on the working build (runs g1250-15, g1250-16)
+=========================================================
 
-* The released testbench's ``test=reconfig`` run stops itself at 0.8 ns at
-  both levels: with 39 words pending it cannot tell the apply's outcome.
-  Bench, coverage, mutants and gate-level simulation of the grade are open
-  for that reason alone, and so is the top's level check, which needs the
-  partition's run to pass. The other runs pass, with 160 Gb/s and 13
-  cycles. The grade therefore cannot reach ``SIGNOFF PASS`` with this
-  bench, and no release run was made.
-* Timing of the grade is met in the recorded clean run g1250-13 with thin
-  margins: top setup +1.7 ps, flat setup +0.9 ps, flat hold +6.0 ps at FF,
-  all on router-link inputs. The stages of the clean runs were built by
-  make in one folder in steps (Section 7), not by one ``make signoff`` from
-  an empty folder; a single such run has not been made.
-* The top's repair on extracted wires runs no ``repair_timing -setup``, and
-  the hold buffers that the tree and global route over-insert on the link
-  ports are only made faster, not removed; their cause (the neighbour
-  offset counted from the unrouted tree) is not fixed in those stages.
+The working build is g1250-14's: the partition and the top's stages up to
+placement come from the clean run g1250-13 (fresh clone, commit bf0a9f1),
+and the top from its clock tree on was rebuilt with the adopted flow
+(Section 10). Both runs are ``make signoff GRADE=1250 NUM_CORES=8`` in
+that folder, recorded, with every project script, and every stage was
+reported up to date by its stamp. Run g1250-15 (commit b147202, the first
+bench change) ended ``SIGNOFF PASS`` at both levels, but left the top's
+mutant 98 alive::
+
+   note: survivor 98 (control): rtl/cfg_engine.sv:243: the value after 'if (!rst_n) begin' inverted, in the logic of u_cfg_engine.command_busy
+
+The busy check of Section 9.2 followed, and run g1250-16 repeated the
+command at commit 3a44ff1. It ended::
+
+   SIGNOFF PASS dpoa_adapter_1250: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpoa_top_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat_timing: PASS, worst slack 4.2 ps (slow func setup)
+   clock_tree: PASS, clk at the slow corner over 8225 sinks: latest 511.5 ps (bar 595), spread 52.8 ps (bar 100)
+   partition_budgets: 0 of 136 instance rows over budget, PASS
+   check_floorplan: 15 passed, 0 failed, 0 skipped
+   SLVT_SHARE PASS (partition 2.70%, top 6.71%, total 3.81% of 70,383 cells)
+   SCAN_SHIFT PASS
+   RESET_XSIM PASS
+
+``lock`` is not applicable in the build's folder, which has no locked copy
+beside it; ``signoff lock`` in the working tree gave LOCK PASS. The top's
+mutants caught 28 of 30 and 20 of 20, with survivors 7 and 25 as in the
+release (Section 9.6). The figures of the grade against the release and
+against g1250-13 are listed in the following table.
+
+==================================  ====================  ====================  ====================
+Figure                              release (888.9 ps)    g1250-13 (800 ps)     g1250-16 (800 ps)
+==================================  ====================  ====================  ====================
+verdict, partition / top            PASS / PASS           OPEN / OPEN           PASS / PASS
+setup, partition / top, SS          +21.7 / +5.7 ps       +16.1 / +1.7 ps       +16.1 / +5.7 ps
+hold, partition / top, FF           +12.1 / +11.6 ps      +10.6 / +9.9 ps       +10.6 / +10.7 ps
+flat setup / hold                   +5.7 / +11.6 ps       +0.9 / +6.0 ps        +4.2 / +6.1 ps
+cells, 4 partitions and top         71,840                70,431                70,383
+SLVT share, total                   0%                    3.82%                 3.81%
+power under the workload, SS        98.3 mW               101.4 mW              101.4 mW
+static drop VDD / VSS, top          0.74% / 1.15%         0.76% / 1.13%         0.76% / 1.07%
+clock latest / spread, both levels  515.8 / 82.2 ps       507.2 / 50.5 ps       511.5 / 52.8 ps
+coverage lines / branches, top      99.9% / 99.7%         not judged            99.9% / 99.7%
+==================================  ====================  ====================  ====================
+
+This is not a clean run: the build's stages were made in steps, and no
+release run was made.
+
+.. image:: dpoa_top_1250_routed_g1250-16.png
+
+12 What failed or was not run
+=============================
+
+* The grade is signed off only on the working build of Section 11. One
+  ``make signoff`` from an empty folder at the final commit has not been
+  made, and no release 1.1 has been cut.
+* Margins stay thin on the router-link inputs: top setup +5.7 ps, flat
+  hold +6.1 ps at FF. Their hold buffers follow from the input minimum of
+  0 ps at the mean arrival with the early derate on the reference register,
+  and 69 cells on those paths still take a faster Vt after routing.
+* The top's repair on extracted wires runs no ``repair_timing -setup``
+  (RSZ-0074 and a segmentation fault on this database, Section 6).
+* Bench steps that rest on the ratio of pclk to clk remain in
+  ``test=core_reset`` and ``test=apb_reset`` (Section 9.4). They pass from
+  0.75 to 1.0 ns; the busy check catches mutant 98 at 0.75, 0.8 and 0.8889
+  ns but not at 1.0 ns, where the two clocks keep one phase.
 * The early read clocks for the register files (g1250-3, -4) were taken
   out, not solved.

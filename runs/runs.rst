@@ -71,6 +71,12 @@ g1250-11           top        sign-off, clean     -3.2      -3.2      +9.9    0 
 g1250-12           top        views [7]_          +1.7      0         +9.9    0         0    80.3% [1]_   ``g1250.rst``
 g1250-13           partition  sign-off, clean     +16.1     0         +10.6   0         0    --           ``g1250.rst``
 g1250-13           top        sign-off, clean     +1.7      0         +9.9    0         0    80.3% [1]_   ``g1250.rst``
+tb-reconfig-1      both       bench and mutants   --        --        --      --        --   --           ``g1250.rst``
+g1250-14           top        routed [8]_         +5.7      0         +10.7   0         0    80.3% [1]_   ``g1250.rst``
+g1250-15           partition  sign-off [9]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
+g1250-15           top        sign-off [9]_       +5.7      0         +10.7   0         0    80.3% [1]_   ``g1250.rst``
+g1250-16           partition  sign-off [9]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
+g1250-16           top        sign-off [9]_       +5.7      0         +10.7   0         0    80.3% [1]_   ``g1250.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.
@@ -86,3 +92,8 @@ g1250-13           top        sign-off, clean     +1.7      0         +9.9    0 
 .. [7] The committed flow run by hand from the detailed-routed top of
    g1250-5 (equal to g1250-11's) with 6 threads; sign-off's timing only,
    not recorded.
+.. [8] The top rebuilt from the placement of g1250-13 with the clock
+   stage's routed-offset hold minima; sign-off's timing only.
+.. [9] ``make signoff GRADE=1250 NUM_CORES=8`` on the build of g1250-14,
+   recorded; g1250-15 with the first bench change, g1250-16 with the final
+   one.

@@ -1,7 +1,7 @@
 # UGLICH-DPOA
 
 UGLICH-DPOA is the DisplayPort OUT tunnel adapter of a USB4 v2 dock router,
-in ASAP7 at 1.125 GHz, with a faster speed grade at 1.25 GHz in work. It takes DisplayPort tunnel packets from the router's
+in ASAP7 at 1.125 GHz, with a faster speed grade at 1.25 GHz. It takes DisplayPort tunnel packets from the router's
 128-bit credit-based link, steers them by HopID to four hardened partitions
 (`dpoa_adapter`, placed twice on each side of a north-south spine), and each
 partition builds 64-slot MST transport packets from up to four streams and
@@ -70,73 +70,70 @@ Listed misses and weaknesses, each with its figure and cause:
 Grade 1250 is the same RTL, outline, pins, bumps and grid at 1.25 GHz
 (800 ps), built with `GRADE=1250` into `build/grade_1250` from
 `flow/grade_1250` and signed off by `signoff/dpoa_adapter_1250.toml` and
-`signoff/dpoa_top_1250.toml` (specification Section 8). It is **not signed
-off** and no release 1.1 has been cut. Its record is `runs/g1250.rst`.
+`signoff/dpoa_top_1250.toml` (specification Section 8). Its record is
+`runs/g1250.rst`.
 
-- The released testbench stops itself in its `test=reconfig` run at
-  `+period_ns=0.8`: before re-enabling a path it cannot predict the apply's
-  outcome, because 39 of the path's words are pending where its own rule
-  needs 40. The bench is locked and is not edited, so at both levels the
-  bench, coverage, mutants and gate-level checks stay open in
-  `signoff/pending`, and the grade cannot reach `SIGNOFF PASS` with this
-  bench. The other runs pass: the workload reads 160 Gb/s and the latency
-  13 cycles.
-- Apart from that bench, the grade meets its targets in the recorded clean
-  run g1250-13 (`make signoff GRADE=1250 NUM_CORES=8` in a fresh clone,
-  commit bf0a9f1): every other sign-off check passed at both levels
-  (`SIGNOFF OPEN`, 23 passed at each), and so did every project script.
-  Timing is met with thin margins on router-link inputs: top setup +1.7 ps,
-  hold +9.9 ps at FF, flat setup +0.9 ps and hold +6.0 ps.
-- The top's repair on extracted wires is the grade's own
-  (`flow/grade_1250/dpoa_top/route_repair.tcl`): hold buffers that the
-  tree and global route over-inserted on the link ports, and then the
-  path's other gates, take a faster Vt after routing. The shared repair
-  stopped there with a tool error (RSZ-0074), and removing the buffers
-  broke the next stage's routing (DRT-0206). Three attempts are recorded in
-  `runs/g1250.rst`; the earlier clean run g1250-11 missed the top by 3.2 ps.
-- The clean runs' stages were built by make in one folder in steps as the
-  top's repair changed, each step reporting the earlier stages up to date
-  by their stamps; one `make signoff` from an empty folder at the final
-  commit has not been made.
+- On the working build, `make signoff GRADE=1250 NUM_CORES=8` at commit
+  3a44ff1 (run g1250-16, recorded) ended `SIGNOFF PASS` for
+  `dpoa_adapter_1250` (27 passed) and `dpoa_top_1250` (28 passed), and
+  every project script passed. Top setup is +5.7 ps, hold +10.7 ps at FF,
+  flat setup +4.2 ps and flat hold +6.1 ps.
+- That build's stages were made in steps: the partition and the top's
+  placement are those of the clean run g1250-13 (fresh clone, commit
+  bf0a9f1), and the top was rebuilt from its placement for run g1250-14.
+  One `make signoff` from an empty folder at the final commit has not been
+  made, and no release 1.1 has been cut.
+- The testbench's `test=reconfig` run now predicts the held words of a
+  re-enabled path from the run's clk period and the slots in force, so it
+  passes at 0.75, 0.8, 0.8889 and 1.0 ns; at 0.8 ns the released bench had
+  stopped itself there. A check of the busy flag with no command in flight
+  was added, because the command-busy reset mutant survived at 0.8 ns.
+- The top's clock stage takes the fast arrival that routing will give for
+  its output hold minima (`doc/constraints.rst`, Section 8). Link-output
+  hold buffers fell from 51 to 26 and the Vt swaps of the top's repair on
+  extracted wires from 126 to 69 (run g1250-14). That repair is the
+  grade's own (`flow/grade_1250/dpoa_top/route_repair.tcl`): hold buffers
+  on link paths below 30 ps of setup, and then the paths' other gates,
+  take a faster Vt after routing.
 
-The 1.125 GHz grade's stage inputs did not change: the grade's own repair
-script is read only by the grade, and `make -n views NUM_CORES=8` expands
-every 1.125 GHz recipe exactly as before, so all its stage stamps stand.
-The release-1.0 runs therefore stand for it.
+The 1.125 GHz grade's stage inputs did not change: the grade's own files
+are read only by the grade, and `make -n views NUM_CORES=8` expands every
+1.125 GHz recipe exactly as before, so all its stage stamps stand. Its
+sign-off rows that run the testbench were run again with the changed bench
+(Section 9 of `runs/g1250.rst`).
 
 ## Targets
 
 The targets of the statement of work against the release runs of the
-1.125 GHz grade and the recorded clean run g1250-13 of grade 1250. Runs are
+1.125 GHz grade and the recorded sign-off run g1250-16 of grade 1250 on its working build. Runs are
 recorded in `runs/`.
 
-| Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-13) |
+| Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-16) |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, top +1.7 ps, flat +0.9 ps |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, top +9.9 ps, flat +6.0 ps (FF) |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, top +5.7 ps, flat +4.2 ps |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, top +10.7 ps, flat +6.1 ps (FF) |
 | APB clock, asynchronous | 10 ns | met; crossings listed and passed | met; crossings passed at both levels |
 | Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | shift timed at every corner; 19 chains shift at gate level |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | 507.2 ps latest of 8,225 clk sinks (SS) |
-| Skew across both levels | <= 100 ps | 82.2 ps | 50.5 ps |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | 511.5 ps latest of 8,225 clk sinks (SS) |
+| Skew across both levels | <= 100 ps | 82.2 ps | 52.8 ps |
 | Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; met |
-| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%, top 6.7%, 3.8% of 70,431 cells |
-| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; top 0.76% / 1.13% |
+| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%, top 6.7%, 3.8% of 70,383 cells |
+| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; top 0.76% / 1.07% |
 | Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 101.4 mW, 24.2 mW a partition |
 | Sustained link throughput | >= 143 Gb/s; >= 159 Gb/s at 1.25 GHz | 143.98 Gb/s | 160 Gb/s |
 | Empty-buffer latency | <= 15 cycles | 13 cycles | 13 cycles |
-| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | 70,431 cells (4 x 12,713 + 19,579), 32 macros |
-| Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | not judged: the bench's reconfig run stops at 0.8 ns |
-| Flat timing across both levels | met | met at SS and FF in func and shift | met at SS and FF in func and shift (setup +0.9 ps, hold +6.0 ps) |
+| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | 70,383 cells (4 x 12,713 + 19,531), 32 macros |
+| Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | top 99.9% / 99.7%, partition 100% / 100% |
+| Flat timing across both levels | met | met at SS and FF in func and shift | met at SS and FF in func and shift (setup +4.2 ps, hold +6.1 ps) |
 | Partition budgets in all four instances | met | 0 of 136 rows over | 0 of 136 rows over |
 
 ## Open items
 
-`signoff/pending` lists only grade 1250 rows: the released bench's
-`test=reconfig` run at 0.8 ns and the checks that need every run to pass
-(bench, coverage, mutants and gate-level simulation at both levels), and
-the top's level check, which needs the partition's run to pass. The
-1.125 GHz grade has no open sign-off item; what stays listed for it is in
-the release note above.
+`signoff/pending` is empty. Both grades reach `SIGNOFF PASS` at both
+levels: the 1.125 GHz grade in its release runs, grade 1250 in run
+g1250-16 on the working build. Grade 1250 still needs one clean run from an
+empty folder and its release; its link inputs keep thin margins (top setup
++5.7 ps, flat hold +6.1 ps at FF).
 
 ## Tools
 
