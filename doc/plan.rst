@@ -901,3 +901,12 @@ for its outputs. For the same reason the flow leaves out the setup of the
 scan data pins, which shift at 10 ns: at 800 ps it kept hold repair off the
 longer scan hops. Sign-off times both as before, in their own modes and
 corners.
+
+At the top's clock stage the fast corner's arrival is read on the unrouted
+tree, about 15 ps earlier than routing gives in this grade, so the outputs'
+neighbour offset came out 15 ps too large and hold repair padded the link
+outputs for it. That stage therefore adds the routed tree offset that
+global route applies (25 ps at the slow corner, 15 ps at the fast one) to
+the arrival from which the top's output minima are taken. The link inputs
+need their hold buffers once routed as well, and whatever setup those cost
+is won back after routing by faster Vt on their paths.
