@@ -770,6 +770,9 @@ coverage lines / branches, top      99.9% / 99.7%         not judged            
 This is not a clean run: the build's stages were made in steps, and no
 release run was made.
 
+CI (``.ci/run`` with an empty home) on a fresh clone of commit 82af153
+passed 14 steps and failed none in 1,359 s (run ci-11).
+
 .. image:: dpoa_top_1250_routed_g1250-16.png
 
 12 What failed or was not run

@@ -77,6 +77,7 @@ g1250-15           partition  sign-off [9]_       +16.1     0         +10.6   0 
 g1250-15           top        sign-off [9]_       +5.7      0         +10.7   0         0    80.3% [1]_   ``g1250.rst``
 g1250-16           partition  sign-off [9]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
 g1250-16           top        sign-off [9]_       +5.7      0         +10.7   0         0    80.3% [1]_   ``g1250.rst``
+ci-11              both       CI, clean clone     --        --        --      --        --   --           ``g1250.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

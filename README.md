@@ -162,7 +162,9 @@ own checks that fails and stands in `signoff/pending` is printed as open and
 counted neither as passed nor as failed. On a clean clone it took 13 to 17 minutes
 with 4 threads and passed every step (runs ci-4 to ci-8); with the grade's
 steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9), and on commit
-13710cb 20 minutes with 13 passed (run ci-10). The back end, the whole
+13710cb 20 minutes with 13 passed (run ci-10); on commit 82af153, with the
+grade's bench passing, it took 23 minutes with 14 passed and none failed
+(run ci-11). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2 and run from `make signoff`, outside CI.
 
