@@ -40,7 +40,7 @@ VIEW_CORNERS    := slow typical fast
 PARTITION_VIEWS := $(ADAPTER_VIEWS)/dpoa_adapter.lef $(ADAPTER_VIEWS)/final.gds \
                    $(foreach corner,$(VIEW_CORNERS),$(ADAPTER_VIEWS)/dpoa_adapter_$(corner).lib)
 
-.PHONY: all adapter top views signoff measure flat_timing clock_tree ci-place check images clean-dpoa_adapter clean-dpoa_top
+.PHONY: all adapter top views signoff measure flat_timing clock_tree ci-place check hold_cells images clean-dpoa_adapter clean-dpoa_top
 
 all: adapter top
 
@@ -239,6 +239,16 @@ measure: views
 
 check:
 	python3 scripts/check_floorplan.py --grade $(GRADE) $(BUILD)
+
+# Hold-repair cells of both levels by interface, and the hold paths behind
+# each group: a measurement with no bar, from the final databases
+hold_cells:
+	@status=0; \
+	bash scripts/hold_cells.sh --top $(BUILD)/dpoa_top/6_final.odb --adapter $(BUILD)/dpoa_adapter/6_final.odb \
+	  --out $(BUILD)/checks/hold_cells.txt || status=1; \
+	$(dpoa_adapter_ENV) bash scripts/hold_paths.sh --level partition --out $(BUILD)/checks || status=1; \
+	$(dpoa_top_ENV) bash scripts/hold_paths.sh --level top --out $(BUILD)/checks || status=1; \
+	exit $$status
 
 images:
 	$(dpoa_adapter_ENV) $(OPENROAD) flow/lib/image.tcl
