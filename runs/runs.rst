@@ -78,6 +78,11 @@ g1250-15           top        sign-off [9]_       +5.7      0         +10.7   0 
 g1250-16           partition  sign-off [9]_       +16.1     0         +10.6   0         0    --           ``g1250.rst``
 g1250-16           top        sign-off [9]_       +5.7      0         +10.7   0         0    80.3% [1]_   ``g1250.rst``
 ci-11              both       CI, clean clone     --        --        --      --        --   --           ``g1250.rst``
+rel11-1            partition  final [10]_         +21.7     0         +12.1   0         0    57.3%        ``release-1.1.rst``
+rel11-1            top        global route [10]_  +28.1     0         +14.7   0         0    80.3% [1]_   ``release-1.1.rst``
+rel11-1            partition  final [11]_         +16.1     0         +10.6   0         0    --           ``release-1.1.rst``
+rel11-1            top        global route [11]_  +17.4     0         -1.5    0         0    80.3% [1]_   ``release-1.1.rst``
+ci-12              both       CI, clean clone     --        --        --      --        --   --           ``release-1.1.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.
@@ -98,3 +103,9 @@ ci-11              both       CI, clean clone     --        --        --      --
 .. [9] ``make signoff GRADE=1250 NUM_CORES=8`` on the build of g1250-14,
    recorded; g1250-15 with the first bench change, g1250-16 with the final
    one.
+.. [10] ``make signoff NUM_CORES=8`` from an empty folder at commit dc85e53,
+   stopped at the session's end in the top's repair after detailed route
+   (0 markers); the flow's
+   stage figures, no sign-off run.
+.. [11] ``make signoff GRADE=1250 NUM_CORES=8`` beside it, stopped at the
+   same stage.

@@ -135,6 +135,15 @@ g1250-16 on the working build. Grade 1250 still needs one clean run from an
 empty folder and its release; its link inputs keep thin margins (top setup
 +5.7 ps, flat hold +6.1 ps at FF).
 
+Release 1.1 (both grades from commit dc85e53) is not cut. Its first
+attempt, run rel11-1 (`runs/release-1.1.rst`), ran `make signoff` of both
+grades side by side from empty folders and was stopped with both tops
+routed (0 markers) and in their repair. The grade-1250 partition's first
+release run on it ended `SIGNOFF PASS` (28 passed). Both partitions and both tops up to global route came out
+equal to their references (closure-2 and g1250-13/-14). That machine built
+each stage 2.2 to 2.9 times slower than closure-2's, so one grade's clean
+run would take about 7 h there.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off:
@@ -164,7 +173,8 @@ with 4 threads and passed every step (runs ci-4 to ci-8); with the grade's
 steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9), and on commit
 13710cb 20 minutes with 13 passed (run ci-10); on commit 82af153, with the
 grade's bench passing, it took 23 minutes with 14 passed and none failed
-(run ci-11). The back end, the whole
+(run ci-11), and on commit dc85e53 14 passed in 35 minutes on a slower
+machine beside two flow runs (run ci-12). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2 and run from `make signoff`, outside CI.
 
