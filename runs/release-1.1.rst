@@ -34,7 +34,7 @@ Command                                     Clone                 State at the s
 Both partitions were built and their views written. Both tops finished
 detailed route with 0 markers (3,176 s at 888.9 ps, 2,887 s at 800 ps,
 against 1,077 s in closure-2) and were in the repair on extracted wires
-when both runs were stopped at the session's end. So rel11-1 is not a
+when both runs were stopped because the build machine's time ran out. So rel11-1 is not a
 clean run of either grade, and no level of it was signed off by a
 recorded run. The next attempt starts again from an empty folder. CI run
 ci-12 (Section 6) and one release run of the grade-1250 partition
@@ -229,8 +229,8 @@ top's function step took 586 s (312 s in closure-2's ci-8).
 * The machine of this attempt built each stage 2.2 to 2.9 times slower than
   closure-2's (Section 2: the partition's stages took 11,745 s against
   4,414 s), with the two runs side by side. At that rate closure-2's 2 h 40
-  min becomes about 7 h for each grade, more than a session leaves before
-  its work must be handed in. A
+  min becomes about 7 h for each grade, longer than the build machine
+  was available for. A
   clean run of one grade fits only on a machine near closure-2's speed.
 * The partitions' sign-off at both grades, flat timing, clock insertion and
   spread, budgets, SLVT share, scan shift and reset checks were not run on

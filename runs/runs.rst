@@ -104,7 +104,7 @@ ci-12              both       CI, clean clone     --        --        --      --
    recorded; g1250-15 with the first bench change, g1250-16 with the final
    one.
 .. [10] ``make signoff NUM_CORES=8`` from an empty folder at commit dc85e53,
-   stopped at the session's end in the top's repair after detailed route
+   stopped, as the build machine's time ran out, in the top's repair after detailed route
    (0 markers); the flow's
    stage figures, no sign-off run.
 .. [11] ``make signoff GRADE=1250 NUM_CORES=8`` beside it, stopped at the
