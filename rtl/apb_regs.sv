@@ -165,8 +165,11 @@ module apb_regs
 
   assign core_reset_rise = core_in_reset && !core_seen;
 
-  // Command issue, re-sent applies first
-  assign command_issue = command_ready && (resend_due || (access_waiting && !read_issued));
+  // Command issue, re-sent applies first. No command starts while
+  // apb_pready is held, because a short APB reset reaches the banks and the
+  // request flop only after the access that follows it has been set up.
+  assign command_issue = !pready_hold && command_ready &&
+                         (resend_due || (access_waiting && !read_issued));
 
   always_comb begin
     if (resend_due) begin

@@ -34,7 +34,10 @@ module apb_reset (
     beyond_rst_n <= logic_rst_n;
   end
 
-  assign pready_hold = !(sync2_rst_n && logic_rst_n && beyond_rst_n);
+  // Held from sync1, the first stage that sees a pulse with no pclk edge
+  // inside, so that an access set up after such a pulse waits for the logic
+  // reset. Every flop behind it samples sync1 a whole pclk period later.
+  assign pready_hold = !(sync1_rst_n && sync2_rst_n && logic_rst_n && beyond_rst_n);
 
   // Core reset seen from pclk. The synchronizer catches a pulse of any width,
   // and no flop of this view is reset by presetn.
