@@ -210,7 +210,46 @@ RR-6  6.2 mW a macro did not follow from 1.345 pJ a clock   minor     The view's
       was not derived.                                                load is measured on the gated netlists.
 ====  ====================================================  ========  ====================================================  ==========================================
 
-6 Covers on the release
+6 Review of the APB reset change
+================================
+
+A ``presetn`` pulse with no pclk edge inside let the first access after it
+complete before the APB logic reset, which then undid it. ``apb_pready`` is
+now held from ``sync1``, and no command starts while it is held
+(specification, Section 2.2). The changed plan was reviewed in the same way.
+The fault and the review's cases are listed in the following table.
+
+====  ====================================================  ========  ====================================================  ==========================================
+ID    Failing case                                          Severity  Fix                                                   Cover
+====  ====================================================  ========  ====================================================  ==========================================
+PR-1  ``presetn`` low from 1 to 4 ns after edge E0 (pclk    serious   ``apb_pready`` is held from ``sync1`` to one stage    ``test=apb_reset``: two 3 ns pulses, a
+      10 ns). A write of PATH[0] set up after E1                      beyond the logic, and no command, re-sent applies     write of PATH[0] read back and a read
+      completed at E3 and the banks were reset at E4. A               included, starts while it is held.                    of PATH[0] as the first access
+      read as the first access gave the old value, and a
+      command write started with the old bank values.
+PR-2  A requester that does not see the pulse holds an      serious   None in the design. The integration notes require     not tested: the bench's requester is
+      apply write in its access phase across it. After                the requester to be reset by the same ``presetn``.    reset by ``presetn``
+      the hold the access is taken as a new command with
+      the reset registers and disables the adapter's
+      paths.
+PR-3  If the acknowledge and ``busy`` synchronizers took    minor     They have no reset, and the specification says so     ``test=apb_reset`` (reset in mid-apply,
+      the APB reset, the hold would end before ``busy``               in Section 2.2.                                       then a second apply)
+      showed an apply still running, and a new read would
+      take its acknowledge.
+PR-4  A pulse that ends within a setup time before E1 can   minor     None in the design. The specification states the      not tested: a zero-delay simulation
+      reach ``sync1`` at E2, so a write set up at E1                  window, and that a transfer in flight when            cannot place a pulse inside a setup
+      completes at E3 and is undone. A transfer in flight             ``presetn`` falls can be undone.                      window
+      when ``presetn`` falls can complete and be undone.
+PR-5  The rule that ``reset_sync`` reaches synchronous      minor     The rule covers the reset of logic. Only the          ``signoff`` crossings and structure at
+      resets only through two plain flops no longer held              ``PREADY`` hold and the command start take            the top
+      once ``sync1`` feeds the ``PREADY`` hold.                       ``sync1``, a whole pclk period after it can go
+                                                                      metastable.
+PR-6  A status read waiting at the start of a core reset    minor     The interface states that the APB reset takes         not tested
+      is not completed with ``PSLVERR`` when an APB reset             precedence.
+      holds ``PREADY`` at that edge.
+====  ====================================================  ========  ====================================================  ==========================================
+
+7 Covers on the release
 =======================
 
 Each row above was checked against the release: run closure-2 (one ``make

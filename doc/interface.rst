@@ -112,8 +112,8 @@ Offset   Name            Access  Fields
 =======  ==============  ======  ===================================================================
 
 ``core_reset`` is the pclk side's view of the core reset. ``busy`` is high while
-a command is in flight. ``resend_pending`` is high from the start of a core
-reset until the four re-sent applies are complete.
+a command is in flight. ``resend_pending`` rises one ``pclk`` edge after
+``core_reset`` and stays high until the four re-sent applies are complete.
 
 3.3 Adapter registers
 ---------------------
@@ -138,7 +138,8 @@ the command register, so later writes go to the next apply. A write with both
 bits set runs the apply and then the clear. ``clear_status`` clears every
 stream of the partition. The applies re-sent after a core reset leave
 ``APPLY_STATUS`` unchanged. ``DROP_COUNT`` is not cleared by ``clear_top``. ``aborted`` is set
-when a core reset abandons an apply or clear of this adapter.
+when a core reset abandons an apply or clear that software started. A re-sent
+apply that a core reset cuts is sent again.
 
 3.4 Commands
 ------------
@@ -146,11 +147,13 @@ when a core reset abandons an apply or clear of this adapter.
 A write of ``CONTROL`` with ``apply`` or ``clear_status`` set, a write of
 ``GLOBAL_CONTROL`` with ``clear_top`` set, and a read of ``DROP_COUNT``,
 ``TOP_ERRORS`` or ``STATUS[k]`` each need the command engine. While a command
-is in flight such an access waits with ``PREADY`` low. An apply write then
-completes when its command starts; a read completes when its data is back.
+is in flight such an access waits with ``PREADY`` low. A command write
+completes at the ``pclk`` edge after the one at which its command starts, and
+a read completes when its data is back.
 While the core is in reset, or the re-sent applies are pending, these accesses
 wait too, except that a read waiting at the start of a core reset completes
-with ``PSLVERR`` high and zero data.
+with ``PSLVERR`` high and zero data, unless an APB reset holds ``PREADY`` at
+that edge.
 
 4 Partition registers
 =====================
@@ -181,7 +184,8 @@ path.
 =======  =================  ============================================================
 Address  Name               Fields
 =======  =================  ============================================================
-0x00+s   STREAM_STATUS[s]   [7:0] occupancy, [8] overflow, [9] rate_high,
+0x00+s   STREAM_STATUS[s]   [7:0] occupancy, words written to the stream's buffer and
+                            not yet taken, [8] overflow, [9] rate_high,
                             [31:16] data words sent (wrapping)
 0x04+s   STREAM_FILL[s]     [15:0] fill words sent in the stream's slots (wrapping)
 0x08     ADAPTER_STATUS     [0] pending, [31:16] MTP sequence number

@@ -76,17 +76,27 @@ asynchronous and active low. Each enters its domain through ``reset_sync``
 asynchronous reset, so every other flop has a synchronous reset or none.
 
 The output of ``reset_sync`` can change at any time during assertion, so it
-is passed through two further plain flops before it reaches any synchronous
-reset. The core reset pipeline is therefore::
+is passed through two further plain flops before it reaches the synchronous
+reset of any logic. The core reset pipeline is therefore::
 
    rst_n -> reset_sync -> sync1 -> sync2 -> logic reset -> spine reset 1 -> spine reset 2 -> partition rst_n
 
 ``lnk_rx_ready`` is driven by a flop whose reset is the OR of every stage from
 ``sync2`` to one stage beyond the last partition stage. It therefore falls at
 least one edge before any logic behind the link enters reset and rises at
-least one edge after the last of that logic leaves it. ``apb_pready`` is built
-the same way from the pclk reset pipeline. No port accepts a transfer at an
-edge where the logic behind it is in reset.
+least one edge after the last of that logic leaves it. No port accepts a
+transfer at an edge where the logic behind it is in reset.
+
+``apb_pready`` is held low by the OR of every stage of the pclk reset pipeline
+from ``sync1`` to one stage beyond the logic, and no command starts while it
+is held. A ``presetn`` pulse with no pclk edge inside reaches ``sync1`` at the
+first edge after it but the logic two edges later, so an access set up after
+the pulse must already wait at ``sync1``. Only this hold and the command start
+take ``sync1``, and their flops sample it a whole pclk period after it can go
+metastable. A pulse that ends within a setup time before an edge can reach
+``sync1`` one edge late, and an access set up at that edge is then lost. A
+transfer in flight when ``presetn`` falls can complete and then be undone by
+the reset.
 
 The partitions leave reset up to three edges after the top's logic, and until
 then they can still free words. The credit model and the registers that
@@ -100,16 +110,19 @@ A core reset alone has the following effect:
 * ``lnk_rx_ready`` and every ``phyN_valid`` fall;
 * ``lnk_crd_clear`` is asserted from the start of the reset until the first
   credit return after it (Section 3.3);
-* the APB registers and applied copies are kept. The pclk side sees the reset
-  through its own ``reset_sync`` of ``rst_n``, which catches a pulse of any
-  width, aborts the command in flight, and re-sends the applied copy of every
-  adapter once the core is out of reset (Section 5.4).
+* ``DROP_COUNT``, ``TOP_ERRORS`` and every partition status word are cleared;
+* ``PATH``, ``SLOTS``, ``APPLY_STATUS`` and the applied copies are kept (a core
+  reset can set ``aborted``). The pclk side sees the reset through its own
+  ``reset_sync`` of ``rst_n``, which catches a pulse of any width, aborts the
+  command in flight, and re-sends the applied copy of every adapter once the
+  core is out of reset (Section 5.4).
 
 An APB reset alone returns the APB registers and applied copies to their
 defaults. It does not touch the clk domain, so the active configuration and
 traffic continue unchanged until the next apply. A command that the clk side
 has already taken completes there, and its result is discarded. One that it
-has not taken is never started.
+has not taken is never started. The acknowledge and ``busy`` synchronizers
+have no reset, so they keep following the clk side through an APB reset.
 
 2.3 Scan
 --------
@@ -215,8 +228,9 @@ lnk_crd_valid      lnk_crd_clear    lnk_crd_count   Meaning
 
 Returns go by a fixed rotation that visits one path a cycle, every path in
 turn. A visited path that is enabled and has room gets a return of ``min(15,
-128 - credits - held)``. A path is therefore visited once in 16 cycles, which
-refills it far faster than any stream drains. Withdrawals come before returns, and withdrawals still
+128 - credits - held)``. A path is therefore visited once in 4 x ``STREAMS``
+cycles, unless a withdrawal takes its visit. This refills it far faster than
+any stream drains. Withdrawals come before returns, and withdrawals still
 queued while the global clear is high are dropped, since the clear covers
 them. A word is checked against ``credits`` as they were before the edge that
 accepts it.
@@ -395,8 +409,8 @@ The slot choice of Section 4.2 is the fill loop. It compares the buffer with
 the level that the stream's allocation predicts. A stream that receives no
 more than its slots carry keeps its buffer below ``level``, a field of its slot
 word that software sets from the stream's burst size. At every take of slot 0
-each stream's occupancy is compared with its ``level``, and a stream above it
-sets its sticky ``rate_high``. The stream also counts data words and fill words
+each stream's occupancy before that edge is compared with its ``level``, and
+a stream above it sets its sticky ``rate_high``. The stream also counts data words and fill words
 sent in its own slots. Where a sticky is set and cleared at one edge, the set
 wins.
 
@@ -472,7 +486,8 @@ nothing changes, when any of these holds:
 #. a path that is disabled in the active table is enabled while it still
    holds words (``held`` above zero), or the candidate gives a stream a zero
    ``count`` while its path holds words. Words of an old source never leave under a new
-   one, and no word is stranded in a stream without slots.
+   one, and a stream keeps its slots while it holds words. A path enabled with
+   a zero ``count`` keeps its words until an apply gives it slots.
 
 A rejected apply sets the adapter's sticky ``apply_error`` with the number of
 the first failing rule. A passing apply stores the candidate as the applied
@@ -483,9 +498,11 @@ copy in the pclk domain.
 
 The pclk side holds its own ``reset_sync`` of ``rst_n`` (the view of the core
 reset). Its flops are reset by ``rst_n`` alone, so an APB reset does not touch
-it. At the first pclk edge at which it shows the core in reset, the pclk side
-drops any request, abandons the command in flight, completes a waiting status
-read with ``PSLVERR`` high and sets ``resend_pending``. The view is released at
+it. The view passes through two flops, so ``GLOBAL_STATUS.core_reset`` is
+high from the second pclk edge after ``rst_n`` falls, or from the third when
+the fall is close to an edge. At the next edge the pclk side drops any
+request, abandons the command in flight, completes a waiting status read with
+``PSLVERR`` high and sets ``resend_pending``. The view is released at
 least one pclk edge later, and only then does the clk side accept requests
 again, so no command from before the reset runs on the reset core. When the
 view shows the core out of reset and ``busy`` is low, the pclk side re-sends
