@@ -255,8 +255,9 @@ PR-6  A status read waiting at the start of a core reset    minor     The interf
 Each row above was checked against the release: run closure-2 (one ``make
 signoff`` of both levels from a clean clone of commit 0610e57) and the
 release runs release-1.0 on its databases, with CI run ci-8 for the checks
-that CI runs. The following table gives each row's cover and whether it
-passed there. Figures are in ``runs/closure-2.rst``.
+that CI runs. Rows PR-1 to PR-6 were checked on run closure-3 instead. The
+following table gives each row's cover and whether it passed there.
+Figures are in ``runs/closure-2.rst`` and ``runs/closure-3.rst``.
 
 =====  ============================================  ====================================================
 ID     Cover                                         Result on the release
@@ -332,4 +333,13 @@ RR-4   the budget script                             passed: scan inputs 11.0 ps
 RR-5   the grid of the final database, ``signoff``   passed: grid and ir (closure-2, release-1.0)
        ir
 RR-6   ``signoff`` power at both levels              passed: 23.6 and 98.3 mW (closure-2)
+PR-1   ``test=apb_reset`` with two 3 ns pulses       passed: ``signoff`` bench at both levels of both
+                                                     grades (closure-3); failed on the old RTL
+PR-2   none                                          not tested
+PR-3   ``test=apb_reset``                            passed: ``signoff`` bench at both levels of both
+                                                     grades (closure-3)
+PR-4   none                                          not tested
+PR-5   ``signoff`` crossings and structure at the    passed at both grades (closure-3)
+       top
+PR-6   none                                          not tested
 =====  ============================================  ====================================================

@@ -83,6 +83,11 @@ rel11-1            top        global route [10]_  +28.1     0         +14.7   0 
 rel11-1            partition  final [11]_         +16.1     0         +10.6   0         0    --           ``release-1.1.rst``
 rel11-1            top        global route [11]_  +17.4     0         -1.5    0         0    80.3% [1]_   ``release-1.1.rst``
 ci-12              both       CI, clean clone     --        --        --      --        --   --           ``release-1.1.rst``
+closure-3          partition  SIGNOFF PASS        +21.7     0         +12.1   0         0    57.3%        ``closure-3.rst``
+closure-3          top        SIGNOFF PASS        +31.0     0         +11.9   0         0    80.2% [1]_   ``closure-3.rst``
+closure-3          partition  SIGNOFF PASS [12]_  +16.1     0         +10.6   0         0    56.9%        ``closure-3.rst``
+closure-3          top        SIGNOFF OPEN [12]_  -7.3      -8.7      -6.5    0         0    80.3% [1]_   ``closure-3.rst``
+ci-13              both       CI, clean clone     --        --        --      --        --   --           ``closure-3.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.
@@ -109,3 +114,5 @@ ci-12              both       CI, clean clone     --        --        --      --
    stage figures, no sign-off run.
 .. [11] ``make signoff GRADE=1250 NUM_CORES=8`` beside it, stopped at the
    same stage.
+.. [12] Grade 1250, built beside the 1.125 GHz grade from an empty folder;
+   its top misses on the router-link inputs and the port registers' skew.

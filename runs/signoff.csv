@@ -29,31 +29,31 @@ dpoa_adapter_1250,timed_endpoints,7988
 dpoa_adapter_1250,wire_length_um,143981
 dpoa_top,bench_latency_cycles,13
 dpoa_top,bench_link_gbps,143.98
-dpoa_top,cell_area_um2,2614.22
+dpoa_top,cell_area_um2,2612.01
 dpoa_top,core_area_um2,41542.5
 dpoa_top,die_area_um2,42467.2
 dpoa_top,excepted_endpoints,772
 dpoa_top,exceptions,12
-dpoa_top,hold_slack_ns,0.01162
+dpoa_top,hold_slack_ns,0.011861
 dpoa_top,max_delays_ns,0.8889
 dpoa_top,period_ns,0.8889
-dpoa_top,power_mw,98.2804
-dpoa_top,setup_slack_ns,0.005724
-dpoa_top,synth_cells,15905
+dpoa_top,power_mw,98.235
+dpoa_top,setup_slack_ns,0.031037
+dpoa_top,synth_cells,15915
 dpoa_top,timed_endpoints,13864
-dpoa_top,wire_length_um,131192
+dpoa_top,wire_length_um,129760
 dpoa_top_1250,bench_latency_cycles,13
 dpoa_top_1250,bench_link_gbps,160
-dpoa_top_1250,cell_area_um2,2647.92
+dpoa_top_1250,cell_area_um2,2648.95
 dpoa_top_1250,core_area_um2,41542.5
 dpoa_top_1250,die_area_um2,42467.2
 dpoa_top_1250,excepted_endpoints,772
 dpoa_top_1250,exceptions,12
-dpoa_top_1250,hold_slack_ns,0.010665
+dpoa_top_1250,hold_slack_ns,-0.00651
 dpoa_top_1250,max_delays_ns,0.8
 dpoa_top_1250,period_ns,0.8
-dpoa_top_1250,power_mw,101.438
-dpoa_top_1250,setup_slack_ns,0.005657
-dpoa_top_1250,synth_cells,15905
+dpoa_top_1250,power_mw,101.399
+dpoa_top_1250,setup_slack_ns,-0.00731
+dpoa_top_1250,synth_cells,15915
 dpoa_top_1250,timed_endpoints,13864
-dpoa_top_1250,wire_length_um,136748
+dpoa_top_1250,wire_length_um,132843

@@ -11,15 +11,34 @@ ingress, credit return, APB registers and the clock-domain crossings.
 
 ![Routed top level: four partitions, the spine and the east-west channel](runs/dpoa_top_routed.png)
 
-Release 1.0 is **signed off at both levels**: one uninterrupted `make
-signoff` from a clean clone of commit 0610e57 with an empty `build/` and 8
-threads (run closure-2) ended `SIGNOFF PASS` for `dpoa_adapter` and for
-`dpoa_top` with every project script passing, and `signoff run --release`
-on the same build ended `SIGNOFF PASS` at both levels (run release-1.0).
-The records are in `runs/closure-2.rst`. The RTL changed once after its
-freeze at commit 3e86866, at commit 154dd49 for the register files' clock
-gates (specification Section 7.6); the die is 276.912 x 153.36 um (42,467
-um2).
+The 1.125 GHz grade is **signed off at both levels** at commit 2b261b5:
+run closure-3 rebuilt both grades from an empty `build/` with 8 threads
+after the APB reset change (commit 4093f8b), and `make signoff
+NUM_CORES=8` ended `SIGNOFF PASS` for `dpoa_adapter` (27 passed) and for
+`dpoa_top` (28 passed), with every project script passing. In grade 1250
+the partition is signed off (`SIGNOFF PASS`, 27 passed) and the top is
+**not**: its run ended `SIGNOFF OPEN`, with the router-link input slack
+and the port registers' clock skew listed in `signoff/pending` (see Open
+items). The records are in `runs/closure-3.rst`. The last release is 1.0
+(commit 0610e57, run closure-2). The RTL changed after its freeze at
+commit 3e86866 twice: at 154dd49 for the register files' clock gates
+(specification Section 7.6) and at 4093f8b for the APB reset hold
+(Section 2.2). The die is 276.912 x 153.36 um (42,467 um2).
+
+## Changes since release 1.0
+
+- `apb_pready` is held from the first stage of the APB reset pipeline, and
+  no command starts while it is held, so an access set up after a `presetn`
+  pulse with no `pclk` edge inside is no longer lost. The top testbench's
+  `test=apb_reset` covers it with two 3 ns pulses; on the old RTL it fails.
+- Speed grade 1250, with its own flow files and sign-off configurations.
+- The testbench's `test=reconfig` predicts a re-enabled path's held words
+  from the run's clk period, and checks the busy flag with no command in
+  flight.
+- Specification, interface and integration notes state the register and
+  reset behaviour more exactly (command completion edge, the pclk side's
+  view of a core reset, what a core reset clears, the rate check's
+  occupancy, `aborted`, rule 6, `occupancy`, the return rotation).
 
 ## Release note: version 1.0
 
@@ -73,16 +92,16 @@ Grade 1250 is the same RTL, outline, pins, bumps and grid at 1.25 GHz
 `signoff/dpoa_top_1250.toml` (specification Section 8). Its record is
 `runs/g1250.rst`.
 
-- On the working build, `make signoff GRADE=1250 NUM_CORES=8` at commit
-  3a44ff1 (run g1250-16, recorded) ended `SIGNOFF PASS` for
-  `dpoa_adapter_1250` (27 passed) and `dpoa_top_1250` (28 passed), and
-  every project script passed. Top setup is +5.7 ps, hold +10.7 ps at FF,
-  flat setup +4.2 ps and flat hold +6.1 ps.
-- That build's stages were made in steps: the partition and the top's
-  placement are those of the clean run g1250-13 (fresh clone, commit
-  bf0a9f1), and the top was rebuilt from its placement for run g1250-14.
-  One `make signoff` from an empty folder at the final commit has not been
-  made, and no release 1.1 has been cut.
+- In run closure-3 the partition was rebuilt from an empty folder equal to
+  its reference, and its sign-off ended `SIGNOFF PASS` (27 passed). The
+  top, rebuilt from the new RTL, ended `SIGNOFF OPEN`: setup -7.3 ps on
+  `lnk_rx_valid` to `word_eop` at SS, hold -6.5 ps on `lnk_rx_sop` to
+  `word_sop` at FF, and 52.4 ps of skew among the port registers against 40
+  ps. Flat timing (-8.3 ps) and the spread across both levels (121.3 ps)
+  miss too. Every other check passed.
+- Before the APB reset change the grade was signed off at both levels on a
+  build made in steps (run g1250-16, commit 3a44ff1: top setup +5.7 ps,
+  hold +10.7 ps), and it has had no release.
 - The testbench's `test=reconfig` run now predicts the held words of a
   re-enabled path from the run's clk period and the slots in force, so it
   passes at 0.75, 0.8, 0.8889 and 1.0 ns; at 0.8 ns the released bench had
@@ -96,53 +115,49 @@ Grade 1250 is the same RTL, outline, pins, bumps and grid at 1.25 GHz
   on link paths below 30 ps of setup, and then the paths' other gates,
   take a faster Vt after routing.
 
-The 1.125 GHz grade's stage inputs did not change: the grade's own files
-are read only by the grade, and `make -n views NUM_CORES=8` expands every
-1.125 GHz recipe exactly as before, so all its stage stamps stand. Its
-sign-off rows that run the testbench were run again with the changed bench
-(Section 9 of `runs/g1250.rst`).
+The grade's own files are read only by the grade, so its flow changes left
+the 1.125 GHz grade's stage stamps as they were.
 
 ## Targets
 
-The targets of the statement of work against the release runs of the
-1.125 GHz grade and the recorded sign-off run g1250-16 of grade 1250 on its working build. Runs are
-recorded in `runs/`.
+The targets of the statement of work against the recorded sign-off runs
+and project scripts of run closure-3, at commit 2b261b5 for both grades.
+Runs are recorded in `runs/`.
 
-| Target | Limit | 1.125 GHz, release 1.0 (closure-2) | Grade 1250 (g1250-16) |
+| Target | Limit | 1.125 GHz (closure-3) | Grade 1250 (closure-3) |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +5.7 ps, flat +5.7 ps | 800 ps: partition +16.1 ps, top +5.7 ps, flat +4.2 ps |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.6 ps, flat +11.6 ps (FF) | partition +10.6 ps, top +10.7 ps, flat +6.1 ps (FF) |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +31.0 ps, flat +21.7 ps | 800 ps: partition +16.1 ps; **top -7.3 ps, flat -8.3 ps (missed)** |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.9 ps, flat +11.9 ps (FF) | partition +10.6 ps, **top -6.5 ps (missed)**, flat +3.7 ps (FF) |
 | APB clock, asynchronous | 10 ns | met; crossings listed and passed | met; crossings passed at both levels |
-| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | shift timed at every corner; 19 chains shift at gate level |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 515.8 ps latest of 8,225 clk sinks (SS) | 511.5 ps latest of 8,225 clk sinks (SS) |
-| Skew across both levels | <= 100 ps | 82.2 ps | 52.8 ps |
-| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; met |
-| SLVT share | <= 35% of cells | 0% of 71,840 cells | partition 2.7%, top 6.7%, 3.8% of 70,383 cells |
-| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 1.15% | partition 0.23% / 0.14%; top 0.76% / 1.07% |
-| Power under the workload, SS | -- | 98.3 mW, 23.6 mW a partition | 101.4 mW, 24.2 mW a partition |
+| Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | 19 chains shift at gate level |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 541.1 ps latest of 8,225 clk sinks (SS) | 532.9 ps latest of 8,225 clk sinks (SS) |
+| Skew across both levels | <= 100 ps | 74.6 ps | **121.3 ps (missed)** |
+| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; **link inputs missed** (top slack), port-register skew 52.4 ps against 40 ps |
+| SLVT share | <= 35% of cells | 0% of 71,885 cells | partition 2.7%, top 5.9%, 3.6% of 70,418 cells |
+| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 0.80% | partition 0.23% / 0.14%; top 0.81% / 0.82% |
+| Power under the workload, SS | -- | 98.2 mW, 23.6 mW a partition | 101.4 mW, 24.2 mW a partition |
 | Sustained link throughput | >= 143 Gb/s; >= 159 Gb/s at 1.25 GHz | 143.98 Gb/s | 160 Gb/s |
 | Empty-buffer latency | <= 15 cycles | 13 cycles | 13 cycles |
-| Size | about 109,000 cells, 32 macros | 71,840 cells after layout, 32 macros | 70,383 cells (4 x 12,713 + 19,531), 32 macros |
+| Size | about 109,000 cells, 32 macros | 71,885 cells after layout (4 x 13,158 + 19,253), 32 macros | 70,418 cells (4 x 12,713 + 19,566), 32 macros |
 | Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | top 99.9% / 99.7%, partition 100% / 100% |
-| Flat timing across both levels | met | met at SS and FF in func and shift | met at SS and FF in func and shift (setup +4.2 ps, hold +6.1 ps) |
+| Flat timing across both levels | met | met at SS and FF in func and shift | **missed**: setup -8.3 ps (SS func) |
 | Partition budgets in all four instances | met | 0 of 136 rows over | 0 of 136 rows over |
 
 ## Open items
 
-`signoff/pending` is empty. Both grades reach `SIGNOFF PASS` at both
-levels: the 1.125 GHz grade in its release runs, grade 1250 in run
-g1250-16 on the working build. Grade 1250 still needs one clean run from an
-empty folder and its release; its link inputs keep thin margins (top setup
-+5.7 ps, flat hold +6.1 ps at FF).
+Four rows stand in `signoff/pending`, all of grade 1250's top from run
+closure-3: its slack (setup -7.3 ps, hold -6.5 ps on router-link inputs),
+the port registers' clock skew (52.4 ps, bar 40), flat timing (-8.3 ps)
+and the clock spread across both levels (121.3 ps, bar 100). The top's new
+netlist widened the grade's register tree from the clock stage on, and Vt
+steps alone on that tree cannot meet the slack and the port skew together
+(`runs/closure-3.rst`, Section 6). The grade's clock stage has to balance
+the 160 port registers against each other. Until then grade 1250 is not
+signed off, and it has no release.
 
-Release 1.1 (both grades from commit dc85e53) is not cut. Its first
-attempt, run rel11-1 (`runs/release-1.1.rst`), ran `make signoff` of both
-grades side by side from empty folders and was stopped with both tops
-routed (0 markers) and in their repair. The grade-1250 partition's first
-release run on it ended `SIGNOFF PASS` (28 passed). Both partitions and both tops up to global route came out
-equal to their references (closure-2 and g1250-13/-14). That machine built
-each stage 2.2 to 2.9 times slower than closure-2's, so one grade's clean
-run would take about 7 h there.
+Release 1.1 was not cut. Its first attempt, run rel11-1
+(`runs/release-1.1.rst`), was stopped on a slower machine before either
+top was finished.
 
 ## Tools
 
@@ -174,9 +189,11 @@ steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9), and o
 13710cb 20 minutes with 13 passed (run ci-10); on commit 82af153, with the
 grade's bench passing, it took 23 minutes with 14 passed and none failed
 (run ci-11), and on commit dc85e53 14 passed in 35 minutes on a slower
-machine beside two flow runs (run ci-12). The back end, the whole
+machine beside two flow runs (run ci-12), and on commit 2b261b5 14 passed
+in 22 minutes beside two flow runs (run ci-13). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
-threads in run closure-2 and run from `make signoff`, outside CI.
+threads in run closure-2, and 3 h 18 min for the 1.125 GHz grade beside
+grade 1250 in run closure-3; they run from `make signoff`, outside CI.
 
 ## Build
 
