@@ -193,8 +193,9 @@ rerouted wires. That work is not done, and the rows stand in
 ``.ci/run`` on a fresh clone of commit 2b261b5, with an empty HOME and
 only PATH, CI, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set, ended
 ``ci: 14 passed, 0 failed`` in 1,292 s with 4 threads, beside the two
-builds (run ci-13). The commits after 2b261b5 change only documents, run
-records and ``signoff/pending``.
+builds (run ci-13). The same on commit 61ffae9, which adds the run records
+and ``signoff/pending``, ended ``ci: 14 passed, 0 failed`` in 1,089 s on an
+idle machine (run ci-14).
 
 8 Not done
 ==========

@@ -88,6 +88,7 @@ closure-3          top        SIGNOFF PASS        +31.0     0         +11.9   0 
 closure-3          partition  SIGNOFF PASS [12]_  +16.1     0         +10.6   0         0    56.9%        ``closure-3.rst``
 closure-3          top        SIGNOFF OPEN [12]_  -7.3      -8.7      -6.5    0         0    80.3% [1]_   ``closure-3.rst``
 ci-13              both       CI, clean clone     --        --        --      --        --   --           ``closure-3.rst``
+ci-14              both       CI, clean clone     --        --        --      --        --   --           ``closure-3.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

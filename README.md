@@ -190,7 +190,8 @@ steps it took 21 minutes, 13 passed and the grade's bench open (run ci-9), and o
 grade's bench passing, it took 23 minutes with 14 passed and none failed
 (run ci-11), and on commit dc85e53 14 passed in 35 minutes on a slower
 machine beside two flow runs (run ci-12), and on commit 2b261b5 14 passed
-in 22 minutes beside two flow runs (run ci-13). The back end, the whole
+in 22 minutes beside two flow runs (run ci-13) and on commit 61ffae9 in 18
+minutes (run ci-14). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2, and 3 h 18 min for the 1.125 GHz grade beside
 grade 1250 in run closure-3; they run from `make signoff`, outside CI.
