@@ -89,6 +89,12 @@ closure-3          partition  SIGNOFF PASS [12]_  +16.1     0         +10.6   0 
 closure-3          top        SIGNOFF OPEN [12]_  -7.3      -8.7      -6.5    0         0    80.3% [1]_   ``closure-3.rst``
 ci-13              both       CI, clean clone     --        --        --      --        --   --           ``closure-3.rst``
 ci-14              both       CI, clean clone     --        --        --      --        --   --           ``closure-3.rst``
+g1250-17           top        global route [13]_  -207.5    -3,113.9  +4.1    0         --   80.3% [1]_   ``closure-4.rst``
+g1250-18           top        global route [13]_  -570.2    -16,777   +1.4    0         --   80.3% [1]_   ``closure-4.rst``
+g1250-19           top        global route [14]_  +20.1     0         +0.6    0         --   80.2% [1]_   ``closure-4.rst``
+ci-15              both       CI, clean clone     --        --        --      --        --   --           ``closure-4.rst``
+closure-4          partition  SIGNOFF PASS [15]_  +16.1     0         +10.6   0         0    56.9%        ``closure-4.rst``
+closure-4          top        SIGNOFF PASS [15]_  +6.9      0         +2.4    0         0    80.2% [1]_   ``closure-4.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.
@@ -117,3 +123,13 @@ ci-14              both       CI, clean clone     --        --        --      --
    same stage.
 .. [12] Grade 1250, built beside the 1.125 GHz grade from an empty folder;
    its top misses on the router-link inputs and the port registers' skew.
+.. [13] Grade 1250's top from closure-3's placement with the balanced
+   register tree; the repair at global route left nets in long detours
+   beside the link ports, and the run was stopped in detailed route.
+.. [14] Global route alone on g1250-18's clock database, in scratch folders:
+   the figures are those of the layer adjustment 0.20 and 10 ps hold
+   margin that the flow took (7 threads; the 8-thread stage of closure-4
+   gave the same).
+.. [15] Grade 1250: the top built at commit 71b2b33 from g1250-18's clock
+   stage, both levels signed off and recorded; the partition is
+   closure-3's.

@@ -44,16 +44,16 @@ dpoa_top,timed_endpoints,13864
 dpoa_top,wire_length_um,129760
 dpoa_top_1250,bench_latency_cycles,13
 dpoa_top_1250,bench_link_gbps,160
-dpoa_top_1250,cell_area_um2,2648.95
+dpoa_top_1250,cell_area_um2,2583.12
 dpoa_top_1250,core_area_um2,41542.5
 dpoa_top_1250,die_area_um2,42467.2
 dpoa_top_1250,excepted_endpoints,772
 dpoa_top_1250,exceptions,12
-dpoa_top_1250,hold_slack_ns,-0.00651
+dpoa_top_1250,hold_slack_ns,0.002392
 dpoa_top_1250,max_delays_ns,0.8
 dpoa_top_1250,period_ns,0.8
-dpoa_top_1250,power_mw,101.399
-dpoa_top_1250,setup_slack_ns,-0.00731
+dpoa_top_1250,power_mw,101.339
+dpoa_top_1250,setup_slack_ns,0.006937
 dpoa_top_1250,synth_cells,15915
 dpoa_top_1250,timed_endpoints,13864
-dpoa_top_1250,wire_length_um,132843
+dpoa_top_1250,wire_length_um,133621

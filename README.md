@@ -11,15 +11,18 @@ ingress, credit return, APB registers and the clock-domain crossings.
 
 ![Routed top level: four partitions, the spine and the east-west channel](runs/dpoa_top_routed.png)
 
-The 1.125 GHz grade is **signed off at both levels** at commit 2b261b5:
-run closure-3 rebuilt both grades from an empty `build/` with 8 threads
-after the APB reset change (commit 4093f8b), and `make signoff
-NUM_CORES=8` ended `SIGNOFF PASS` for `dpoa_adapter` (27 passed) and for
-`dpoa_top` (28 passed), with every project script passing. In grade 1250
-the partition is signed off (`SIGNOFF PASS`, 27 passed) and the top is
-**not**: its run ended `SIGNOFF OPEN`, with the router-link input slack
-and the port registers' clock skew listed in `signoff/pending` (see Open
-items). The records are in `runs/closure-3.rst`. The last release is 1.0
+Both grades are **signed off at both levels**. The 1.125 GHz grade at
+commit 2b261b5: run closure-3 rebuilt both grades from an empty `build/`
+with 8 threads after the APB reset change (commit 4093f8b), and `make
+signoff NUM_CORES=8` ended `SIGNOFF PASS` for `dpoa_adapter` (27 passed)
+and for `dpoa_top` (28 passed), with every project script passing. Grade
+1250 at commit 71b2b33: its top missed in closure-3 (port-register skew
+and router-link slack), and run closure-4 rebuilt it from the clock stage
+with a balanced register tree and a global-route setting for the
+link-port corner; `dpoa_top_1250` then ended `SIGNOFF PASS` (29 passed),
+`dpoa_adapter_1250` `SIGNOFF PASS` (28 passed), and every project script
+passed. `signoff/pending` is empty. The records are in
+`runs/closure-3.rst` and `runs/closure-4.rst`. The last release is 1.0
 (commit 0610e57, run closure-2). The RTL changed after its freeze at
 commit 3e86866 twice: at 154dd49 for the register files' clock gates
 (specification Section 7.6) and at 4093f8b for the APB reset hold
@@ -32,6 +35,9 @@ commit 3e86866 twice: at 154dd49 for the register files' clock gates
   pulse with no `pclk` edge inside is no longer lost. The top testbench's
   `test=apb_reset` covers it with two 3 ns pulses; on the old RTL it fails.
 - Speed grade 1250, with its own flow files and sign-off configurations.
+  Its top's clock stage moves branch buffers to their leaves and balances
+  sibling branches, and its global route uses a layer adjustment of 0.20
+  and a hold margin of 10 ps (`runs/closure-4.rst`).
 - The testbench's `test=reconfig` predicts a re-enabled path's held words
   from the run's clk period, and checks the busy flag with no command in
   flight.
@@ -97,8 +103,19 @@ Grade 1250 is the same RTL, outline, pins, bumps and grid at 1.25 GHz
   top, rebuilt from the new RTL, ended `SIGNOFF OPEN`: setup -7.3 ps on
   `lnk_rx_valid` to `word_eop` at SS, hold -6.5 ps on `lnk_rx_sop` to
   `word_sop` at FF, and 52.4 ps of skew among the port registers against 40
-  ps. Flat timing (-8.3 ps) and the spread across both levels (121.3 ps)
-  miss too. Every other check passed.
+  ps. The tree builder had left two branch buffers of the north-west link
+  registers in the spine, 55 um below their leaves.
+- In run closure-4 (commit 71b2b33) the grade's clock stage moves such
+  buffers to their leaves and delays any branch more than 12 ps ahead of
+  its siblings: the top's register tree at the clock stage went from 418.0
+  to 523.7 ps to 448.8 to 468.9 ps. With the port registers at their mean,
+  the repair at global route had pushed up to 82 nets beside the link
+  ports into detours (setup -570 ps, runs g1250-17 and -18); a layer
+  adjustment of 0.20 and a 10 ps hold margin there left none. The top
+  ended `SIGNOFF PASS` (29 passed): setup +6.9 ps, hold +2.4 ps (FF),
+  port-register skew 12.4 ps, and the partition `SIGNOFF PASS` (28
+  passed). Flat timing is +6.1 / +9.9 ps and the spread across both levels
+  58.9 ps.
 - Before the APB reset change the grade was signed off at both levels on a
   build made in steps (run g1250-16, commit 3a44ff1: top setup +5.7 ps,
   hold +10.7 ps), and it has had no release.
@@ -121,39 +138,36 @@ the 1.125 GHz grade's stage stamps as they were.
 ## Targets
 
 The targets of the statement of work against the recorded sign-off runs
-and project scripts of run closure-3, at commit 2b261b5 for both grades.
+and project scripts of run closure-3 at commit 2b261b5 (1.125 GHz) and of
+run closure-4 at commit 71b2b33 (grade 1250).
 Runs are recorded in `runs/`.
 
-| Target | Limit | 1.125 GHz (closure-3) | Grade 1250 (closure-3) |
+| Target | Limit | 1.125 GHz (closure-3) | Grade 1250 (closure-4) |
 |---|---|---|---|
-| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +31.0 ps, flat +21.7 ps | 800 ps: partition +16.1 ps; **top -7.3 ps, flat -8.3 ps (missed)** |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.9 ps, flat +11.9 ps (FF) | partition +10.6 ps, **top -6.5 ps (missed)**, flat +3.7 ps (FF) |
+| Core clock, setup at SS with 27 ps uncertainty and 5% OCV | period, slack >= 0 | 888.9 ps: partition +21.7 ps, top +31.0 ps, flat +21.7 ps | 800 ps: partition +16.1 ps, top +6.9 ps, flat +6.1 ps |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | partition +12.1 ps, top +11.9 ps, flat +11.9 ps (FF) | partition +10.6 ps, top +2.4 ps, flat +9.9 ps (FF) |
 | APB clock, asynchronous | 10 ns | met; crossings listed and passed | met; crossings passed at both levels |
 | Scan shift, both clocks | 100 MHz | shift timed at every corner; 19 chains shift at gate level | 19 chains shift at gate level |
-| Insertion delay to every flop and macro clock pin | <= 595 ps | 541.1 ps latest of 8,225 clk sinks (SS) | 532.9 ps latest of 8,225 clk sinks (SS) |
-| Skew across both levels | <= 100 ps | 74.6 ps | **121.3 ps (missed)** |
-| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; **link inputs missed** (top slack), port-register skew 52.4 ps against 40 ps |
-| SLVT share | <= 35% of cells | 0% of 71,885 cells | partition 2.7%, top 5.9%, 3.6% of 70,418 cells |
-| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 0.80% | partition 0.23% / 0.14%; top 0.81% / 0.82% |
-| Power under the workload, SS | -- | 98.2 mW, 23.6 mW a partition | 101.4 mW, 24.2 mW a partition |
+| Insertion delay to every flop and macro clock pin | <= 595 ps | 541.1 ps latest of 8,225 clk sinks (SS) | 527.9 ps latest of 8,225 clk sinks (SS) |
+| Skew across both levels | <= 100 ps | 74.6 ps | 58.9 ps |
+| Link, lane and APB budgets | 400 ps, 360 ps, 5 ns | in the constraints; met | in the constraints; met; port-register skew 12.4 ps against 40 ps |
+| SLVT share | <= 35% of cells | 0% of 71,885 cells | partition 2.7%, top 5.2%, 3.4% of 69,577 cells |
+| Static IR drop per rail | 0.5% partition, 2.0% top | partition 0.20% / 0.13%; top 0.74% / 0.80% | partition 0.23% / 0.14%; top 0.76% / 0.82% |
+| Power under the workload, SS | -- | 98.2 mW, 23.6 mW a partition | 101.3 mW, 24.2 mW a partition |
 | Sustained link throughput | >= 143 Gb/s; >= 159 Gb/s at 1.25 GHz | 143.98 Gb/s | 160 Gb/s |
 | Empty-buffer latency | <= 15 cycles | 13 cycles | 13 cycles |
-| Size | about 109,000 cells, 32 macros | 71,885 cells after layout (4 x 13,158 + 19,253), 32 macros | 70,418 cells (4 x 12,713 + 19,566), 32 macros |
+| Size | about 109,000 cells, 32 macros | 71,885 cells after layout (4 x 13,158 + 19,253), 32 macros | 69,577 cells (4 x 12,713 + 18,725), 32 macros |
 | Coverage of the RTL | 90% of lines and branches | top 99.9% / 99.7%, partition 100% / 100% | top 99.9% / 99.7%, partition 100% / 100% |
-| Flat timing across both levels | met | met at SS and FF in func and shift | **missed**: setup -8.3 ps (SS func) |
+| Flat timing across both levels | met | met at SS and FF in func and shift | met at SS and FF in func and shift |
 | Partition budgets in all four instances | met | 0 of 136 rows over | 0 of 136 rows over |
 
 ## Open items
 
-Four rows stand in `signoff/pending`, all of grade 1250's top from run
-closure-3: its slack (setup -7.3 ps, hold -6.5 ps on router-link inputs),
-the port registers' clock skew (52.4 ps, bar 40), flat timing (-8.3 ps)
-and the clock spread across both levels (121.3 ps, bar 100). The top's new
-netlist widened the grade's register tree from the clock stage on, and Vt
-steps alone on that tree cannot meet the slack and the port skew together
-(`runs/closure-3.rst`, Section 6). The grade's clock stage has to balance
-the 160 port registers against each other. Until then grade 1250 is not
-signed off, and it has no release.
+`signoff/pending` is empty: both grades are signed off at both levels.
+Grade 1250 has no release. Its top meets hold at FF by only +2.4 ps
+(`lnk_rx_valid` to `word_valid`) and setup by +6.9 ps, both on router-link
+inputs, whose 0 ps input minimum leaves them a narrow window
+(`runs/closure-4.rst`).
 
 Release 1.1 was not cut. Its first attempt, run rel11-1
 (`runs/release-1.1.rst`), was stopped on a slower machine before either
@@ -191,7 +205,8 @@ grade's bench passing, it took 23 minutes with 14 passed and none failed
 (run ci-11), and on commit dc85e53 14 passed in 35 minutes on a slower
 machine beside two flow runs (run ci-12), and on commit 2b261b5 14 passed
 in 22 minutes beside two flow runs (run ci-13) and on commit 61ffae9 in 18
-minutes (run ci-14). The back end, the whole
+minutes (run ci-14), and on commit 71b2b33 in 21 minutes beside the
+grade-1250 top's build (run ci-15). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2, and 3 h 18 min for the 1.125 GHz grade beside
 grade 1250 in run closure-3; they run from `make signoff`, outside CI.
