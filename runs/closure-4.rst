@@ -184,7 +184,9 @@ four-state reset                   PASS
 ``.ci/run`` on a fresh clone of commit 71b2b33, with an empty HOME and only
 PATH, CI, PDK_ROOT, PDK, FLOW_HOME and PYTHON_EXE set, ended
 ``ci: 14 passed, 0 failed`` in 1,273 s with 4 threads, beside the top's
-build (run ci-15).
+build (run ci-15). The same on commit 7b80376, which adds the records and
+empties ``signoff/pending``, ended ``ci: 14 passed, 0 failed`` in 1,391 s
+on an otherwise idle machine (run ci-16).
 
 7 Not done
 ==========

@@ -95,6 +95,7 @@ g1250-19           top        global route [14]_  +20.1     0         +0.6    0 
 ci-15              both       CI, clean clone     --        --        --      --        --   --           ``closure-4.rst``
 closure-4          partition  SIGNOFF PASS [15]_  +16.1     0         +10.6   0         0    56.9%        ``closure-4.rst``
 closure-4          top        SIGNOFF PASS [15]_  +6.9      0         +2.4    0         0    80.2% [1]_   ``closure-4.rst``
+ci-16              both       CI, clean clone     --        --        --      --        --   --           ``closure-4.rst``
 =================  =========  ==================  ========  ========  ======  ========  ===  ===========  =========================
 
 .. [1] The top's figure counts the four partitions inside its core.

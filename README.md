@@ -206,7 +206,8 @@ grade's bench passing, it took 23 minutes with 14 passed and none failed
 machine beside two flow runs (run ci-12), and on commit 2b261b5 14 passed
 in 22 minutes beside two flow runs (run ci-13) and on commit 61ffae9 in 18
 minutes (run ci-14), and on commit 71b2b33 in 21 minutes beside the
-grade-1250 top's build (run ci-15). The back end, the whole
+grade-1250 top's build (run ci-15) and on commit 7b80376 in 23 minutes
+(run ci-16). The back end, the whole
 sign-off runs and the measurements across the levels took 2 h 40 min with 8
 threads in run closure-2, and 3 h 18 min for the 1.125 GHz grade beside
 grade 1250 in run closure-3; they run from `make signoff`, outside CI.
