@@ -236,10 +236,11 @@ PR-3  If the acknowledge and ``busy`` synchronizers took    minor     They have 
       the APB reset, the hold would end before ``busy``               in Section 2.2.                                       then a second apply)
       showed an apply still running, and a new read would
       take its acknowledge.
-PR-4  A pulse that ends within a setup time before E1 can   minor     None in the design. The specification states the      not tested: a zero-delay simulation
-      reach ``sync1`` at E2, so a write set up at E1                  window, and that a transfer in flight when            cannot place a pulse inside a setup
-      completes at E3 and is undone. A transfer in flight             ``presetn`` falls can be undone.                      window
-      when ``presetn`` falls can complete and be undone.
+PR-4  A pulse that falls within a setup time before E1      minor     None in the design. The specification states the      not tested: a zero-delay simulation
+      and rises before E1 can reach ``sync1`` one edge                window, and that a transfer in flight when            cannot place a pulse inside a setup
+      late, at E2, so a write set up at E1 completes at               ``presetn`` falls can be undone.                      window
+      E3 and is undone. A transfer in flight when
+      ``presetn`` falls can complete and be undone.
 PR-5  The rule that ``reset_sync`` reaches synchronous      minor     The rule covers the reset of logic. Only the          ``signoff`` crossings and structure at
       resets only through two plain flops no longer held              ``PREADY`` hold and the command start take            the top
       once ``sync1`` feeds the ``PREADY`` hold.                       ``sync1``, a whole pclk period after it can go

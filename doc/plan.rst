@@ -93,10 +93,10 @@ is held. A ``presetn`` pulse with no pclk edge inside reaches ``sync1`` at the
 first edge after it but the logic two edges later, so an access set up after
 the pulse must already wait at ``sync1``. Only this hold and the command start
 take ``sync1``, and their flops sample it a whole pclk period after it can go
-metastable. A pulse that ends within a setup time before an edge can reach
-``sync1`` one edge late, and an access set up at that edge is then lost. A
-transfer in flight when ``presetn`` falls can complete and then be undone by
-the reset.
+metastable. A pulse that falls within a setup time before an edge and rises
+before that edge can reach ``sync1`` one edge late, and an access set up at
+that edge is then lost. A transfer in flight when ``presetn`` falls can
+complete and then be undone by the reset.
 
 The partitions leave reset up to three edges after the top's logic, and until
 then they can still free words. The credit model and the registers that
